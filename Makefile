@@ -41,7 +41,8 @@ coverage:
 ci:
 	bash .ci/checks
 
-signoff:
+# Every stage from synthesis to GDS, then the whole sign-off run
+signoff: finish
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
 
 clean:

@@ -34,3 +34,9 @@ foreach bterm [$block getBTerms] {
         error "port [$bterm getName] has no place in the pin table"
     }
 }
+
+# ----------------------------------------------------------------------
+# Lane fences
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] lane_fences.tcl]

@@ -12,7 +12,7 @@ FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_CONFIG) RSE_BUILD=$(FLOW_BUILD) $(if $(RTL_FILES),RTL_FILES="$(RTL_FILES)")
 
-.PHONY: synth floorplan place cts place-timing place-triage power-sources flow-images floorplan-check floorplan-check-bad flow-clean
+.PHONY: synth floorplan place cts grt route finish place-timing place-triage power-sources flow-images floorplan-check floorplan-check-bad flow-clean
 
 # ----------------------------------------------------------------------
 # Stages
@@ -35,6 +35,16 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: cts
+	$(ORFS) route
+
+# Metal fill, the final report, the netlist and the GDS
+finish: route
+	$(ORFS) finish
 
 place-timing:
 	$(ORFS) RSE_STAGE=3_place run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_timing.tcl | tee $(FLOW_BUILD)/place_timing.txt

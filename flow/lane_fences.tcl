@@ -1,0 +1,54 @@
+# ======================================================================
+# lane_fences.tcl  one placement fence per lane buffer, under its pins
+# ======================================================================
+
+# The plan puts the four lane buffers in the strip below the south row
+# of banks, each under its own pins, so that each rx_clk tree stays
+# inside its lane's part of the strip. Without a fence the placer pulls
+# a lane's registers towards the deskew unit in the middle: in the trial
+# 4 placement the rx_clk0 registers spread from x = 814 to 2410 um, and
+# that tree missed its skew and insertion limits.
+#
+# Each fence is centered on the lane's rx_clk pin, RSE_LANE_FENCE_W um
+# wide and RSE_LANE_FENCE_H um high from the core's lower edge, and
+# holds every cell of the lane buffer (u_laneN), its reset synchronizer
+# included. A lane buffer is about 1,300 cells and 47,000 um2, so the
+# default fence of 640 x 160 um is filled to about half.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set fence_w [expr {[info exists ::env(RSE_LANE_FENCE_W)] ? $::env(RSE_LANE_FENCE_W) : 640.0}]
+set fence_h [expr {[info exists ::env(RSE_LANE_FENCE_H)] ? $::env(RSE_LANE_FENCE_H) : 160.0}]
+
+for {set lane 0} {[$block findBTerm rx_clk$lane] ne "NULL"} {incr lane} {
+    set pin_box [[$block findBTerm rx_clk$lane] getBBox]
+    set x_mid   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set x_lo    [expr {max([$core xMin], $x_mid - round($fence_w * $dbu / 2))}]
+    set x_hi    [expr {min([$core xMax], $x_mid + round($fence_w * $dbu / 2))}]
+    set y_lo    [$core yMin]
+    set y_hi    [expr {$y_lo + round($fence_h * $dbu)}]
+
+    set region [odb::dbRegion_create $block lane${lane}_fence]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x_lo $y_lo $x_hi $y_hi
+    set group [odb::dbGroup_create $region lane${lane}_group]
+
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match "u_lane${lane}.*" [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "lane_fences: no cell of u_lane$lane found"
+    }
+    puts [format "lane_fences: lane %d, %d cells in x %.1f..%.1f y %.1f..%.1f um" $lane $count \
+        [expr {$x_lo / double($dbu)}] [expr {$x_hi / double($dbu)}] \
+        [expr {$y_lo / double($dbu)}] [expr {$y_hi / double($dbu)}]]
+}
+if {$lane != 4} {
+    error "lane_fences: $lane lane clock pins found, 4 wanted"
+}
