@@ -113,17 +113,20 @@ set_output_delay {*}$cfg_outside -min 0.0 $axi_outputs
 # ----------------------------------------------------------------------
 
 # Each chain's input is given its shift clock's budget at 40% of the core
-# period. Chains 0 to 6 are core_clk, 7 cfg_clk, 8 to 11 rx_clk0 to 3.
+# period, counted from the mean register arrival like the other ports.
+# Chains 0 to 6 are core_clk, 7 cfg_clk, 8 to 11 rx_clk0 to 3.
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 for {set chain 0} {$chain < 12} {incr chain} {
-    set_input_delay -clock [lindex $chain_clocks $chain] -max 3.3 [get_ports "scan_in\[$chain\]"]
-    set_input_delay -clock [lindex $chain_clocks $chain] -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set chain_outside [at_mean_arrival [lindex $chain_clocks $chain]]
+    set_input_delay {*}$chain_outside -max 3.3 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_outside -min 0.0 [get_ports "scan_in\[$chain\]"]
 }
 
 # Each chain's output carries its last flip-flop and gets the same budget
 for {set chain 0} {$chain < 12} {incr chain} {
-    set_output_delay -clock [lindex $chain_clocks $chain] -max 3.3 [get_ports "scan_out\[$chain\]"]
-    set_output_delay -clock [lindex $chain_clocks $chain] -min 0.0 [get_ports "scan_out\[$chain\]"]
+    set chain_outside [at_mean_arrival [lindex $chain_clocks $chain]]
+    set_output_delay {*}$chain_outside -max 3.3 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_outside -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
 
 # ----------------------------------------------------------------------
