@@ -33,6 +33,9 @@ coverage:
 -include mk/bench.mk
 -include mk/scan.mk
 -include mk/clock.mk
+-include mk/gray.mk
+-include mk/layout.mk
+-include mk/fourstate.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration and sign-off

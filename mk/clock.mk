@@ -7,7 +7,7 @@ CLOCK_ROOT    := $(abspath $(dir $(CLOCK_MK))/..)
 CLOCK_BUILD   ?= $(or $(FLOW_BUILD),$(CLOCK_ROOT)/build/rse)
 CLOCK_ODB     ?= $(CLOCK_BUILD)/results/ihp-sg13g2/rse/base/4_cts.odb
 CLOCK_MODES   ?= func shift
-CLOCK_CORNERS ?= slow fast
+CLOCK_CORNERS ?= slow typ fast
 
 # Extracted parasitics, one file a corner with %CORNER% in its name.
 # Left empty, the report estimates them from placement.
@@ -18,6 +18,8 @@ CLOCK_SRAM_LIB  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 CLOCK_MACROS    = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 CLOCK_LIBS_slow = $(CLOCK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(foreach macro,$(CLOCK_MACROS),$(CLOCK_SRAM_LIB)/$(macro)_slow_1p08V_125C.lib)
+CLOCK_LIBS_typ  = $(CLOCK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach macro,$(CLOCK_MACROS),$(CLOCK_SRAM_LIB)/$(macro)_typ_1p20V_25C.lib)
 CLOCK_LIBS_fast = $(CLOCK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(foreach macro,$(CLOCK_MACROS),$(CLOCK_SRAM_LIB)/$(macro)_fast_1p32V_m55C.lib)
 
