@@ -7,7 +7,7 @@ SIGNOFF     ?= signoff
 CONFIG      := signoff/rse.toml
 BUILD       := build
 
-.PHONY: all bench mutants coverage check ci signoff clean
+.PHONY: all bench mutants coverage check ci signoff final-checks clean
 
 all: bench
 
@@ -44,9 +44,37 @@ coverage:
 ci:
 	bash .ci/checks
 
-# Every stage from synthesis to GDS, then the whole sign-off run
+# Every stage from synthesis to GDS, the whole sign-off run, then the
+# project's own checks; a miss in either fails the target.
 signoff: finish
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
+	status=0; $(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; exit $$status
+
+# ----------------------------------------------------------------------
+# Own checks on the final database
+# ----------------------------------------------------------------------
+
+# The flow's extraction serves every corner
+FINAL_ODB  ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+
+FINAL_CHECKS = scan-shift scan-shift-bad \
+               clock-report clock-report-bad \
+               gray-skew gray-skew-bad \
+               lanes-long lanes-long-fail \
+               fourstate fourstate-bad \
+               utilization utilization-bad \
+               topmetal2-check topmetal2-check-bad
+
+# Every check runs, each into its own log, and any miss fails the target
+final-checks:
+	mkdir -p $(BUILD)/final_checks; rm -f $(BUILD)/final_checks/summary.txt; status=0; \
+	for check in $(FINAL_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) \
+	        GRAY_ODB=$(FINAL_ODB) GRAY_SPEF=$(FINAL_SPEF) > $(BUILD)/final_checks/$$check.log 2>&1; \
+	    then result=PASS; else result=FAIL; status=1; fi; \
+	    echo "$$result  $$check" | tee -a $(BUILD)/final_checks/summary.txt; \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD)/rse $(BUILD)/signoff

@@ -120,6 +120,15 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and the chains are stitched in the layout"
 
 # ----------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------
+
+# The design is far over 10,000 cells, so the kit's extra rules are left
+# out as a release run leaves them out; the main rules all run.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 
