@@ -22,13 +22,22 @@ set core  [$block getCoreArea]
 set fence_w [expr {[info exists ::env(RSE_LANE_FENCE_W)] ? $::env(RSE_LANE_FENCE_W) : 640.0}]
 set fence_h [expr {[info exists ::env(RSE_LANE_FENCE_H)] ? $::env(RSE_LANE_FENCE_H) : 160.0}]
 
+# The fence edges lie on row and site boundaries. A row cut by the upper
+# edge lets the legalizer place a cell half outside, which the placement
+# check then fails.
+set site        [[lindex [$block getRows] 0] getSite]
+set site_width  [$site getWidth]
+set row_height  [$site getHeight]
+
 for {set lane 0} {[$block findBTerm rx_clk$lane] ne "NULL"} {incr lane} {
     set pin_box [[$block findBTerm rx_clk$lane] getBBox]
     set x_mid   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set x_lo    [expr {max([$core xMin], $x_mid - round($fence_w * $dbu / 2))}]
-    set x_hi    [expr {min([$core xMax], $x_mid + round($fence_w * $dbu / 2))}]
+    set half    [expr {round($fence_w * $dbu / 2 / $site_width) * $site_width}]
+    set x_mid   [expr {[$core xMin] + round(($x_mid - [$core xMin]) / double($site_width)) * $site_width}]
+    set x_lo    [expr {max([$core xMin], $x_mid - $half)}]
+    set x_hi    [expr {min([$core xMax], $x_mid + $half)}]
     set y_lo    [$core yMin]
-    set y_hi    [expr {$y_lo + round($fence_h * $dbu)}]
+    set y_hi    [expr {$y_lo + int($fence_h * $dbu / $row_height) * $row_height}]
 
     set region [odb::dbRegion_create $block lane${lane}_fence]
     $region setRegionType EXCLUSIVE
