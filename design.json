@@ -49,7 +49,8 @@
       "+test=errors",
       "+test=exhaustion",
       "+test=registers",
-      "+test=burst"
+      "+test=burst",
+      "+test=contention"
     ]
   },
   "spec": "doc/specification.rst",

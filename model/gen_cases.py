@@ -1191,6 +1191,35 @@ def gen_resets():
 
 
 # ----------------------------------------------------------------------
+# contention: short forward packets against every bank port
+# ----------------------------------------------------------------------
+
+def gen_contention():
+    case = Case("contention", 11)
+    case.lane_barrier()
+    case.radio_barrier()
+
+    # Ends inside a word in nearly every column, so the forward writer often
+    # announces two writes in a cycle while both readers and the return
+    # writer take banks ahead of it
+    fwd_streams = [m.ChannelStream(vc, 8) for vc in range(4)]
+    ret_streams = [m.ChannelStream(vc, 4) for vc in range(4)]
+    fill_streams(case, fwd_streams, Feeder(case, [17, 19, 21, 23, 25], range(8), True), 120,
+                 lane_sink(case))
+    fill_streams(case, ret_streams, Feeder(case, [32, 40, 48, 64], range(8), False), 40,
+                 radio_sink(case))
+    case.lane_barrier()
+    case.radio_barrier()
+
+    # Packets under 32 bytes outrun the allocator, so either side may drop
+    fwd, ret, fwd_phase, ret_phase, realign = run_model(case, flags_all(MAY_DROP), flags_all(MAY_DROP))
+    standard_checks(case, 1, 0, FWD, fwd_phase[1], True)
+    standard_checks(case, 1, 0, RET, ret_phase[1], True)
+    case.check(1, 0, LANE_REALIGN, EXACT, realign[1])
+    write_case(case, fwd, ret)
+
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
@@ -1201,7 +1230,7 @@ def gen_lanes_long():
 
 def main():
     for generate in (gen_workload, gen_burst, gen_latency, gen_lanes, gen_errors,
-                     gen_exhaustion, gen_registers, gen_resets, gen_lanes_long):
+                     gen_exhaustion, gen_registers, gen_resets, gen_contention, gen_lanes_long):
         generate()
         print("wrote", generate.__name__[4:])
 

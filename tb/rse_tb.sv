@@ -1299,6 +1299,19 @@ module rse_tb;
   endtask
 
   // ====================================================================
+  // contention
+  // ====================================================================
+
+  task automatic run_contention();
+    take_snapshot(0);
+    release_both();
+    wait_streams(1, 1);
+    drain();
+    take_snapshot(1);
+    run_checks(1);
+  endtask
+
+  // ====================================================================
   // latency
   // ====================================================================
 
@@ -2059,6 +2072,7 @@ module rse_tb;
       "errors":     run_errors();
       "exhaustion": run_exhaustion();
       "registers":  run_registers();
+      "contention": run_contention();
       "resets":     run_resets();
       default:      fail({"unknown run ", test_name});
     endcase
