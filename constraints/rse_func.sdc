@@ -44,12 +44,13 @@ set_max_transition 1.0 [current_design]
 # Mode
 # ----------------------------------------------------------------------
 
-# Test mode is held low in functional operation. Scan enable is held low
-# only in sign-off's sessions: the flow leaves it free, so that its net is
-# buffered and the shift paths get hold repair.
-set_case_analysis 0 [get_ports test_mode]
+# Test mode and scan enable are held low only in sign-off's sessions.
+# The flow leaves both free, so that their nets and the reset bypass
+# behind test_mode are buffered and the shift paths get repair. Held
+# constant, the bypass muxes' outputs were left unbuffered (2.4 ns slew
+# on a lane reset net in the first routed trial).
 if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 
 # ----------------------------------------------------------------------

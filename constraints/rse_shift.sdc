@@ -85,10 +85,13 @@ set_input_delay  {*}$cfg_outside -min 0.0 $axi_inputs
 set_output_delay {*}$cfg_outside -max 8.0 $axi_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $axi_outputs
 
+# The tester strobes the lanes like every other port, so their budget
+# counts from the mean register arrival and not from the rx_clk pin.
 foreach lane {0 1 2 3} {
-    set lane_inputs [get_ports [list lane${lane}_data* lane${lane}_k*]]
-    set_input_delay -clock rx_clk$lane -max 8.0 $lane_inputs
-    set_input_delay -clock rx_clk$lane -min 0.0 $lane_inputs
+    set lane_inputs  [get_ports [list lane${lane}_data* lane${lane}_k*]]
+    set lane_outside [at_mean_arrival rx_clk$lane]
+    set_input_delay {*}$lane_outside -max 8.0 $lane_inputs
+    set_input_delay {*}$lane_outside -min 0.0 $lane_inputs
 }
 
 # ----------------------------------------------------------------------
