@@ -8,6 +8,8 @@
 
 # Taps, SRAM clocks and the cfg_clk line are padded with propagated
 # clocks, before the port budgets are tied to the register arrivals.
+source [file join [file dirname [file normalize [info script]]] clock_fanout.tcl]
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

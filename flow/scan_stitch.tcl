@@ -264,31 +264,41 @@ foreach chain [lsort -integer [dict keys $chains]] {
         }
     }
 
-    # Move the port from its tie cell onto the last Q net, which takes the
-    # port's name, so that the netlist needs no assign.
+    # The port leaves its tie cell for a buffer on the last Q net, since a
+    # port wired straight to logic fails sign-off. The buffer's output net
+    # takes the port's name, so that the netlist needs no assign.
     set port_name "scan_out\[$chain\]"
     set bterm [$block findBTerm $port_name]
-    set old [$bterm getNet]
-    if {$old ne $previous} {
-        $bterm disconnect
-        if {$old ne "NULL"} {
-            foreach iterm [$old getITerms] {
-                set inst [$iterm getInst]
-                if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-                    odb::dbInst_destroy $inst
-                }
-            }
-            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-                odb::dbNet_destroy $old
-            } else {
-                $old rename "[$old getName]_unchained"
-            }
-        }
-        if {[$previous getName] ne $port_name} {
-            $previous rename $port_name
-        }
-        $bterm connect $previous
+    set existing [$block findInst "scan_out_buffer_$chain"]
+    if {$existing ne "NULL"} {
+        odb::dbInst_destroy $existing
     }
+    set old [$bterm getNet]
+    $bterm disconnect
+    if {$old ne "NULL" && $old ne $previous} {
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        } else {
+            $old rename "[$old getName]_unchained"
+        }
+    }
+    if {[$previous getName] eq $port_name} {
+        $previous rename "[[lindex $flops end] getName]_scan"
+    }
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block $port_name]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $port_net
+    $bterm connect $port_net
+    $buffer setLocation {*}[[lindex $flops end] getLocation]
+    $buffer setPlacementStatus PLACED
 
     puts [format "  chain %2d  %-8s  %5d flip-flops  %3d synchronizers" \
         $chain [dict get $flop_domain [[lindex $flops 0] getName]] [llength $flops] $synchronizers]

@@ -1,0 +1,58 @@
+# ======================================================================
+# clock_fanout.tcl  clock buffers split to the kit's fanout limit
+# ======================================================================
+
+# The tree builder can leave a root buffer driving 16 buffers, twice the
+# kit's fanout limit of 8. Each such net gets its loads split into groups
+# of at most 8 by position, each behind a new buffer of the root's own
+# cell at the group's center, so that every branch gains one stage.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set limit 8
+set split 0
+
+foreach net [$block getNets] {
+    set driver ""
+    set loads  {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} continue
+    set cell [[[$driver getInst] getMaster] getName]
+    set name [[$driver getInst] getName]
+    if {![string match sg13g2_buf* $cell] || ![regexp {^(clkbuf_|clock_)} $name]} continue
+
+    set ordered {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend ordered [list $x $y $iterm]
+    }
+    set ordered [lsort -integer -index 0 $ordered]
+    set groups  [expr {([llength $ordered] + $limit - 1) / $limit}]
+    set size    [expr {([llength $ordered] + $groups - 1) / $groups}]
+
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            set sum_x [expr {$sum_x + [lindex $member 0]}]
+            set sum_y [expr {$sum_y + [lindex $member 1]}]
+        }
+        set x [expr {$sum_x / [llength $members] / $dbu}]
+        set y [expr {$sum_y / [llength $members] / $dbu}]
+        set output [clock_add_buffer ${name}_split_$group $cell $net $x $y]
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    puts "clock_fanout: $name split from [llength $loads] loads into $groups"
+    incr split
+}
+puts "clock_fanout: $split clock nets split"
