@@ -44,10 +44,11 @@ coverage:
 ci:
 	bash .ci/checks
 
-# Every stage from synthesis to GDS, the whole sign-off run, then the
-# project's own checks; a miss in either fails the target.
+# Every stage from synthesis to GDS, the whole sign-off run, which renews
+# runs/signoff.csv, then the project's own checks; a miss in either fails
+# the target.
 signoff: finish
-	status=0; $(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	status=0; $(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; exit $$status
 
 # ----------------------------------------------------------------------
