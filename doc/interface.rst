@@ -41,7 +41,9 @@ is built, so the return input takes one word every cycle.
 
 Both outputs may hold valid low between the words of a frame, for example
 for one cycle ahead of a backbone frame's last word. A receiver takes a word
-whenever valid and ready are both high.
+whenever valid and ready are both high. The data, last, start, end and
+bytes outputs are defined only while their valid is high; after reset they
+may be unknown until the first word.
 
 .. table:: Radio forward output (west edge, core_clk)
 
