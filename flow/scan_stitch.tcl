@@ -247,7 +247,18 @@ foreach chain [lsort -integer [dict keys $chains]] {
         incr synchronizers [expr {[llength [lindex $unit 2]] - 1}]
     }
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Every chain starts behind a buffer of its own, since sign-off fails
+    # a port wired straight to logic
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set buffer [$block findInst "scan_in_buffer_$chain"]
+    if {$buffer eq "NULL"} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        $buffer setLocation {*}[[lindex $flops 0] getLocation]
+        $buffer setPlacementStatus PLACED
+    }
+    set previous [[$buffer findITerm X] getNet]
     foreach inst $flops {
         foreach {pin net} [list SCE $scan_enable SCD $previous] {
             set iterm [$inst findITerm $pin]
