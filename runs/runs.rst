@@ -19,7 +19,15 @@ design area including macros, and cells are placed instances without fill.
    trial2 5e911db, ctx 4              placement  -2.761   -539.1    -0.230   n/a      n/a   3.033       108,663
    trial3 working copy after 96bbe84  placement  -0.531   -16.3     -0.247   n/a      n/a   3.083       110,189
    trial4 5dfe30d, scan stitched      placement  -0.060   -0.138    -0.256   n/a      n/a   3.074       111,778
+   route1 trial4 placement, 1bbe07f   sign-off   -1.254   -13.71    -0.403   0        0     3.245       116,710
+   full1  b96fd0d, lane fences        placement  -1.127   -104.0    -0.248   n/a      n/a   3.096       113,614
+   full1  9766cc9 routing             sign-off   -3.501   -542.4    -0.080   0        0     3.263       118,834
    ====== =========================== ========== ======== ========= ======== ======== ===== =========== =========
+
+Sign-off rows give the worst setup and hold slack of any mode at any
+corner from the sign-off run and its total negative slack of that mode
+(records ``route1.rst`` and ``full1.rst``). Overflow is that of global
+routing, DRC the sign-off drc group.
 
 Clock tree trials ran on copies of the trial 2 placement, before timing
 repair, so their setup figures are not comparable with the rows above.
@@ -32,3 +40,10 @@ repair, so their setup figures are not comparable with the rows above.
    cts_stock   stock tree              4.148 / 0.500                  -3.287           cts_stock.rst
    cts_trunk   trunk, branches, taps   3.150 / 0.356                  -0.021           cts_trunk.rst
    =========== ======================= ============================== ================ ==================
+
+RTL freeze
+==========
+
+The RTL is frozen at its content of commit 5dfe30d, unchanged through
+the commits of runs route1 and full1. Later RTL changes need a reason
+from a report, a review or a failing test, given in the commit.
