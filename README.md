@@ -12,19 +12,23 @@ the radio and 64-bit to the backbone transmitter. It is one flat block,
 level `rse`, in IHP SG13G2 at 120 MHz, with AXI4-Lite registers and
 counters on a 60 MHz synchronous clock.
 
-![Placement coloured by unit](runs/images/place_units.png)
+![Routed layout of run full1](runs/images/full1_final.png)
 
-The design is **not signed off**. The RTL passes its own testbench and
-meets timing at placement; the cell count, the clock trees, routing and the
-full sign-off are open (section "Status").
+The design is **not signed off**. It has been taken from RTL to GDS and
+through the whole sign-off run once (run full1, record
+`runs/full1.rst`): DRC, LVS, IR drop, routing, antenna, equivalence,
+gate simulation, crossings and the function checks pass, while slack,
+electrical rules and one clock slew miss (section "Status").
 
 ## Targets and measured results
 
 The table sets each target of the specification against the latest
-measurement. Bench and mutant figures come from `signoff run --only
-lock,design,bench,mutants` on commit 6b5bf63 (the RTL of 5dfe30d);
-placement figures from run trial4 (commit 5dfe30d, record in
-`runs/trial4_place.rst`); coverage from one run on the RTL of fd98f70.
+measurement. Sign-off figures come from run full1: the flow of commit
+b96fd0d to the clock tree, routing with the tree-rule removal of
+9766cc9, sign-off and own checks with the configuration of ea81ef8
+(`runs/full1.rst`). Bench, coverage and mutant figures come from that
+run's sign-off and from CI on the landing commit; the RTL is that of
+5dfe30d throughout.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -32,42 +36,61 @@ placement figures from run trial4 (commit 5dfe30d, record in
 | Return ingress, 32-byte packets at full rate | 100% | 100% | bench workload | met |
 | Return latency, one-cell packet, idle path | at most 12 cycles | 11 cycles | bench latency | met |
 | Every packet out of full-rate bursts from an empty pool | all | all | bench burst | met |
-| Lane offsets +/-200 ppm mixed, skew up to 8 words, 50,000 cycles | no overflow or underflow | none, worst lead 9 words | `make lanes-long` (fd98f70) | met |
-| Mutants caught, all modules / control | 85% / 70% | 27 of 30 / 18 of 20 | signoff mutants | met, 5 survivors |
-| Line and branch coverage | 90% | 99.4% / 97.7% | signoff coverage (fd98f70) | met, not yet in CI |
-| Setup WNS at placement, slow corner, every clock | -0.42 ns or better | core_clk -0.060, cfg_clk +4.85, rx_clk +2.79 | trial4 | met |
-| Placed cells | about 32,000 | 111,778 (84,429 logic cells at synthesis, `NUM_CTX` = 4) | trial4 | missed |
-| Outline | about 3:1, 53% starting utilization | 4018 x 1342 um core, 2.99:1, 54.1% | trial4 floorplan check | met |
-| Scan chains | twelve, one clock each | 12 stitched, core chains 1,731 to 1,732 flops; shift simulation passes, 0 mismatches | trial4, `make scan-shift` on its placed database | met at placement |
-| Core skew and insertion | 0.6 / 2.7 ns | 0.356 / 3.150 ns, placement estimate | cts_trunk | insertion open |
-| cfg_clk insertion against core_clk | within 0.3 ns | -0.021 ns, placement estimate | cts_trunk | met before routing |
-| Setup and hold at sign-off, Gray skew, IR drop, DRC, LVS | per the limits | not run | none | open |
+| Lane offsets +/-200 ppm mixed, skew up to 8 words, 50,000 cycles | no overflow or underflow | none, worst lead 9 words | `make lanes-long`, full1 | met |
+| Mutants caught, all modules / control | 85% / 70% | 27 of 30 / 19 of 20 | signoff mutants, full1 | met, 4 survivors |
+| Line and branch coverage, all runs | 90% | 99.41% / 97.77%, no exclusions | signoff coverage, full1, in CI | met |
+| Setup and hold, every mode and corner | 0 ns or better | func setup -3.388, shift setup -3.501, func hold -0.080 ns (slow); typ and fast met | signoff slack, full1 | missed |
+| Electrical rules (slew 1 ns, fanout 8, pin loads, port buffers) | none over | 881 slew pins (4.74 ns), 6 SRAM output loads, 4 scan ports | signoff electrical, full1 | missed |
+| Clock slew at registers | 150 ps | 179 ps at one register, typ | signoff clocks, full1 | missed |
+| Core skew and insertion | 0.6 / 2.7 ns | 0.490 / 2.891 ns at slow (route1: 0.368 / 2.626 ns) | `make clock-report`, full1 | insertion missed |
+| Lane skew and insertion | 0.5 / 1.5 ns | worst 0.301 / 1.410 ns at slow | `make clock-report`, full1 | met |
+| cfg_clk insertion against core_clk | within 0.3 ns | -0.167 ns at slow | `make clock-report`, full1 | met |
+| Gray pointer skew at the first synchronizer, crossing path | under 2.0 ns, one period | worst 0.427 ns, longest path 0.809 ns, slow | `make gray-skew`, full1 | met |
+| Static IR drop per rail | 2.5% | 0.13% | signoff ir, full1 | met |
+| DRC, LVS | clean | clean | signoff drc, lvs, full1 | met |
+| Nothing on TopMetal2 | no shape | none; TM2.bR met by construction | `make topmetal2-check`, full1 | met |
+| Control outputs known after reset | no X | 11 outputs known | `make fourstate` | met |
+| Placed cells | about 32,000 | 113,614 standard cells (84,407 logic cells) | full1 placement | missed |
+| Outline | about 3:1, 53% starting utilization | 4018 x 1342 um core, 57.4% with macros, rows 45.8% full | `make utilization`, full1 | met |
+| Scan chains | twelve, one clock each | 12 stitched, core chains 1,731 to 1,732 flops; shift passes | `make scan-shift`, full1 | met |
 
-The level is `rse`, one flat block, so its sign-off timing is flat timing.
+The level is `rse`, one flat block, so its sign-off timing is flat
+timing: every path is timed on the whole routed layout, macros by their
+Liberty views.
 
 ## Test command
 
 CI runs `bash .ci/run`, which calls `make ci`. That runs, in order:
-`signoff run signoff/rse.toml --only lock,design,bench,mutants`, the flow
-through placement (`make place`), the floorplan check against the
-placed design and against its known-bad input (`make floorplan-check`,
-`make floorplan-check-bad`), and `signoff run --early` on the placed
-database.
+`signoff run signoff/rse.toml --only lock,design,bench,coverage,mutants`,
+the flow through placement (`make place`), the floorplan check and its
+bad input, `signoff run --early` on the placed database, and the own
+checks that need no routing, each with its failing input: `make
+fourstate fourstate-bad`, `make utilization utilization-bad
+topmetal2-check-bad`, `make gray-skew gray-skew-bad` on the placed
+database and `make scan-shift scan-shift-bad`.
 
-Other targets: `make model` (Murphi models, outside CI), `make lanes-long`
-and `make lanes-long-fail` (50,000-cycle lane measurement and its failing
-cases), `make scan-shift` and `make scan-shift-bad`, `make clock-report`
-and `make clock-report-bad`, `make place-triage` (failing endpoints by
-unit), `make signoff` (the whole sign-off run).
+`make signoff` builds every stage from synthesis to GDS (`make finish`),
+runs `signoff run signoff/rse.toml --record` (every group, both modes,
+slow, typical and fast corners), and then `make final-checks`: the scan
+shift simulation, the clock skew and insertion report, the Gray pointer
+skew report, the 50,000-cycle lane run, the four-state reset check,
+utilization and the TopMetal2 check, each with its failing input, with
+a log of each in `build/final_checks/`. A full run takes about 2.5 hours
+at 8 threads.
+
+Other targets: `make model` (Murphi models, outside CI), `make cts`,
+`make grt`, `make route`, `make place-triage` (failing endpoints by
+unit), `make power-sources` (IR feed points for the current floorplan).
 
 ## Tools
 
 | Tool | Use |
 |---|---|
 | `signoff` (installed command) | the project's sign-off: bench, mutants, coverage, timing, layout, decks |
-| OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`) | synthesis, floorplan, placement |
-| Verilator 5 | RTL simulation of the testbench and the unit benches |
-| KLayout | floorplan pictures |
+| OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`) | synthesis, floorplan, placement, clock tree, routing, GDS |
+| Verilator 5 | RTL simulation of the testbench and the unit benches, scan shift simulation |
+| Icarus Verilog 13 | four-state reset check (`make fourstate`) |
+| KLayout | layout pictures, TopMetal2 check |
 | Python 3 | reference model, vector generator, floorplan generator, checks |
 | rumur (Debian package) | Murphi models, `make model` only |
 
@@ -83,7 +106,7 @@ installed ($PDK_ROOT, $FLOW_HOME); none of their files is copied here.
 | `model/` | Python reference model and vector generator, Murphi models |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/`, `mk/` | flow settings, floorplan, grid and placement scripts |
-| `scripts/` | project checks (floorplan, lane measurement, scan shift, clock report) |
+| `scripts/` | project checks (floorplan, lane measurement, scan shift, clock report, Gray skew, utilization, TopMetal2) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, unit interfaces, integration notes, design review, models |
 | `runs/` | run table, run records, pictures |
@@ -93,31 +116,45 @@ installed ($PDK_ROOT, $FLOW_HOME); none of their files is copied here.
 Closed:
 
 - Specification, interface, integration notes, design review and unit
-  interfaces (`doc/`), with the Murphi models of the frame rules and the
-  buffer manager pipeline (`make model`, record in `doc/models.rst`).
+  interfaces (`doc/`), with the Murphi models (`make model`).
 - The full RTL at the plan's sizes, with `NUM_CTX` = 4, passing every run
-  of its self-checking testbench and the mutant bar.
-- Constraints for `func` and `shift`, the floorplan, grid and placement
-  flow with scan stitching, the floorplan check and the early sign-off in
-  CI. The placed design meets the placement target on every clock.
+  of its self-checking testbench, the mutant bars and coverage (in CI).
+  RTL freeze is declared at the RTL of commit 5dfe30d (`runs/runs.rst`);
+  later RTL changes need a reason from a report, a review or a failing
+  test.
+- Floorplan, grid, lane fences, scan, the core clock trunk and branches,
+  routing with antenna repair, fill cells without decaps, and GDS, run in
+  full once (run full1). DRC, LVS, IR drop, routing, equivalence and
+  gate simulation pass on it.
+- Own checks for what sign-off does not measure, each seen to fail on
+  its bad input: scan shift, clock skew and insertion, Gray pointer skew,
+  the 50,000-cycle lane run, four-state reset, utilization, TopMetal2.
 
-Open, with the reason:
+Open, with the reason (each sign-off miss stands in `signoff/pending`):
 
-- Size: the design maps to about 84,000 logic cells at 4 contexts, the
-  smallest setting, against the plan's 32,000 (`runs/trial1_place.rst`).
-  The extractors, the crossbar and the registers carry most of it, and
-  about 7,400 storage flip-flops without reset each take a tie cell. The
-  die grows with it (4.0 x 1.35 mm at 53%).
-- Clock trees: the trunk, branch and tap structure is built and measured
-  on a placed copy (`runs/cts_trunk.rst`), but core_clk insertion reads
-  3.15 ns on placement estimates against 2.7 ns, and rx_clk0 misses its
-  limits because its reset synchronizer was placed 2.6 mm from the lane.
-  The tree step is not yet run in the main flow.
-- Routing, GDS and the whole sign-off run have not been started.
-- Five surviving mutants have no better test yet: two in the buffer
-  manager's sent-packet free path, two in the crossbar's forward skid
-  buffer, one in an extractor header condition.
+- Timing and electrical rules of run full1: the flow's SDC held
+  test_mode at 0, so the reset nets behind the test_mode bypass muxes
+  were never buffered (4.74 ns slew) and the slow-corner paths through
+  them miss by up to 3.5 ns. The fix (test_mode free in the flow,
+  commit aa9cf9e) and the scan port buffers (9766cc9, 4031f4c) pass CI
+  through placement but have not been routed yet. Core-side paths
+  between the fenced lanes, six SRAM output loads, one func hold path
+  (-0.080 ns) and one clock slew (179 ps against 150 ps) are open with
+  no fix yet.
+- core_clk insertion reads 2.891 ns at the slow corner in full1 against
+  2.7 ns (mean 2.552 ns), on the latest local trees; route1 without lane
+  fences read 2.626 ns.
+- The own clock and Gray reports read the flow's single nominal
+  extraction at every corner, not sign-off's corner extractions.
+- Size: about 84,000 logic cells at 4 contexts against the plan's
+  32,000 (`runs/trial1_place.rst`), so the core is 4.02 x 1.34 mm. The
+  sign-off bar on logic cells is 96,000 and passes; about 8,900 tie
+  cells serve storage flip-flops without reset.
+- Four surviving mutants that the bench cannot reach from the ports
+  (`tb/README.rst`, section 6).
+- The segmenters' output words and flags are unknown after reset while
+  their valid is low, as the interface allows.
 
-Misses that a sign-off run reports stand in `signoff/pending`. The size is
-not among them: the sign-off bar on logic cells is 96,000, and the gap to
-the plan is recorded here and in `runs/trial1_place.rst`.
+The figures above come from run full1 and route1; the landing commit
+changes the flow after full1's placement only as listed in
+`runs/full1.rst`.
