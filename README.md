@@ -27,7 +27,8 @@ measurement. Sign-off figures come from run full1: the flow of commit
 b96fd0d to the clock tree, routing with the tree-rule removal of
 9766cc9, sign-off and own checks with the configuration of ea81ef8
 (`runs/full1.rst`). Bench, coverage and mutant figures come from that
-run's sign-off and from CI on the landing commit; the RTL is that of
+run's sign-off and agree with the CI run of commit 66c9954 on a clean
+clone with an empty HOME (passed in 36 minutes); the RTL is that of
 5dfe30d throughout.
 
 | Target | Specification | Measured | Run | State |
