@@ -138,7 +138,10 @@ Open, with the reason (each sign-off miss stands in `signoff/pending`):
   were never buffered (4.74 ns slew) and the slow-corner paths through
   them miss by up to 3.5 ns. The fix (test_mode free in the flow,
   commit aa9cf9e) and the scan port buffers (9766cc9, 4031f4c) pass CI
-  through placement but have not been routed yet. Core-side paths
+  through placement and were taken to global routing in run grt2
+  (`runs/grt2.rst`): setup -0.032 ns and 39 slew pins (worst 0.25 ns
+  over) against -0.214 ns and 82 pins (1.43 ns over) in full1 at the same
+  step. They have not been detail-routed or signed off yet. Core-side paths
   between the fenced lanes, six SRAM output loads, one func hold path
   (-0.080 ns) and one clock slew (179 ps against 150 ps) are open with
   no fix yet.
