@@ -94,3 +94,10 @@ min = 100
 [[goal]]
 figure = "bench_max_ret_latency_cycles"   # one-cell radio packet to the backbone port, idle path
 max = 12
+
+# Outline, held from RTL freeze: 53% starting utilization at about 3:1
+# for the frozen RTL's cell area with scan flip-flops and its nine macros
+# gives a die of 4037.8 x 1364.6 um; 1% is allowed for row and site snapping.
+[[goal]]
+figure = "die_area_um2"
+max = 5565000
