@@ -118,8 +118,7 @@ foreach lane {0 1 2 3} {
 
 set reset_inputs [get_ports {core_rst_n cfg_rst_n rx_rst*_n}]
 
-# The raw resets stay asynchronous in shift and reach the flip-flops
-# through the synchronizer bypass. They are bounded by 8.331 ns.
-set_max_delay 8.331 -ignore_clock_latency -from $reset_inputs
-# Asynchronous reset inputs, held inactive by the tester while shifting
-set_false_path -hold -from $reset_inputs
+# The tester holds every reset high while the chains shift, because with
+# test_mode at 1 an asserted reset clears the chains through the
+# synchronizer bypass. Resets are applied with scan_en low only.
+set_case_analysis 1 $reset_inputs

@@ -171,6 +171,13 @@ gates pass the clock while ``scan_en`` is 1, and reset synchronizers are
 bypassed while ``test_mode`` is 1. Scan is inserted after synthesis. In the
 RTL the scan outputs are tied low and the scan inputs are not read.
 
+While the chains shift, the tester must hold ``core_rst_n``, ``cfg_rst_n``
+and ``rx_rst0_n`` to ``rx_rst3_n`` high. With ``test_mode`` at 1 each raw reset reaches
+the reset pins of its domain directly, so an assertion during shift would
+clear the chains. A reset is applied only with ``scan_en`` low, and its
+release is a load cycle of its own, so no timing path starts at a reset
+port in ``shift``.
+
 3 Lanes
 =======
 
