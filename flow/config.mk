@@ -86,8 +86,13 @@ export RSE_HALO_Y = 6
 
 export PLACE_DENSITY         = 0.60
 export SETUP_SLACK_MARGIN    = 0.0
-export HOLD_SLACK_MARGIN     = 0.05
 export TNS_END_PERCENT       = 100
+
+# Sign-off read hold 0.11 ns below the flow's own figure at one lane
+# input of run full1 (-0.080 against +0.029), so hold is repaired to
+# 0.15 ns.
+export HOLD_SLACK_MARGIN     = 0.15
+
 export POST_DETAIL_PLACE_TCL = $(RSE_ROOT)/flow/post_place.tcl
 
 # SRAM interface flops move beside their pins, then the scan chains are
