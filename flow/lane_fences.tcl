@@ -11,9 +11,13 @@
 #
 # Each fence is centered on the lane's rx_clk pin, RSE_LANE_FENCE_W um
 # wide and RSE_LANE_FENCE_H um high from the core's lower edge, and
-# holds every cell of the lane buffer (u_laneN), its reset synchronizer
-# included. A lane buffer is about 1,300 cells and 47,000 um2, so the
-# default fence of 640 x 160 um is filled to about half.
+# holds the rx_clk side of the lane buffer (u_laneN): the clock gates and
+# every register clocked by rx_clkN or by a gate of the lane. The core_clk
+# side (read pointer, read word, write pointer synchronizer, core reset
+# synchronizer) stays free. Fenced in run full1, it kept its leaf
+# buffers outside the fence up to the far end of a long wire, which set
+# the core insertion of 2.891 ns, and it stretched the deskew paths
+# between the lanes.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -28,6 +32,8 @@ set fence_h [expr {[info exists ::env(RSE_LANE_FENCE_H)] ? $::env(RSE_LANE_FENCE
 set site        [[lindex [$block getRows] 0] getSite]
 set site_width  [$site getWidth]
 set row_height  [$site getHeight]
+
+set core_clock_net [[[$block findBTerm core_clk] getNet] getName]
 
 for {set lane 0} {[$block findBTerm rx_clk$lane] ne "NULL"} {incr lane} {
     set pin_box [[$block findBTerm rx_clk$lane] getBBox]
@@ -45,18 +51,28 @@ for {set lane 0} {[$block findBTerm rx_clk$lane] ne "NULL"} {incr lane} {
     set group [odb::dbGroup_create $region lane${lane}_group]
 
     set count 0
+    set core_side 0
     foreach inst [$block getInsts] {
-        if {[string match "u_lane${lane}.*" [$inst getName]]} {
-            $group addInst $inst
-            incr count
+        if {![string match "u_lane${lane}.*" [$inst getName]]} {
+            continue
         }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        if {[[$clock_pin getNet] getName] eq $core_clock_net} {
+            incr core_side
+            continue
+        }
+        $group addInst $inst
+        incr count
     }
     if {$count == 0} {
         error "lane_fences: no cell of u_lane$lane found"
     }
-    puts [format "lane_fences: lane %d, %d cells in x %.1f..%.1f y %.1f..%.1f um" $lane $count \
+    puts [format "lane_fences: lane %d, %d cells in x %.1f..%.1f y %.1f..%.1f um, %d core_clk registers free" $lane $count \
         [expr {$x_lo / double($dbu)}] [expr {$x_hi / double($dbu)}] \
-        [expr {$y_lo / double($dbu)}] [expr {$y_hi / double($dbu)}]]
+        [expr {$y_lo / double($dbu)}] [expr {$y_hi / double($dbu)}] $core_side]
 }
 if {$lane != 4} {
     error "lane_fences: $lane lane clock pins found, 4 wanted"
