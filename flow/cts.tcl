@@ -19,9 +19,16 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 # at most this wide, and each column has a north and a south tap. The
 # stages are buffers, because the stock step clones clock inverters
 # ahead of the tree builder.
+#
+# A buf_16 stage costs about 0.2 ns at the slow corner, most of it the
+# cell's own delay. At 800 um the stages drove 140 to 240 fF and the
+# trunk and branches took nine of them (1.79 ns of the 2.89 ns core
+# insertion in run full1). At 1,400 um a stage drives about 300 fF,
+# where buf_16 still gives 0.1 ns slew at the typical corner, and seven
+# stages remain.
 set ::clock_trunk_cell   sg13g2_buf_16
 set ::clock_sram_cell    sg13g2_buf_8
-set ::clock_stage_length 800.0
+set ::clock_stage_length 1400.0
 set ::clock_column_width 500.0
 set ::clock_tap_offset   330.0
 
