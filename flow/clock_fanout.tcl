@@ -56,3 +56,51 @@ foreach net [$block getNets] {
     incr split
 }
 puts "clock_fanout: $split clock nets split"
+
+# ----------------------------------------------------------------------
+# Far registers
+# ----------------------------------------------------------------------
+
+# The tree builder can hang a register straight on an upper stage far
+# from the stage's other loads. In run full1 one such pin, 280 um from
+# its driver, had 179 ps of slew at the typical corner against the
+# specification's 150 ps. Registers farther than clock_reach from their
+# driver get a buffer of their own beside the driver, which then drives
+# that wire alone.
+set clock_reach 150.0
+set far_count 0
+
+foreach net [$block getNets] {
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    set name [[$driver getInst] getName]
+    if {![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] || ![regexp {^(clkbuf_|clock_)} $name]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $clock_reach} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} continue
+
+    set output [clock_add_buffer ${name}_reach sg13g2_buf_8 $net \
+        [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    puts "clock_fanout: [llength $far] registers of $name moved behind ${name}_reach"
+    incr far_count
+}
+puts "clock_fanout: $far_count clock nets with far registers"
