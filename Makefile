@@ -55,9 +55,9 @@ signoff: finish
 # Own checks on the final database
 # ----------------------------------------------------------------------
 
-# The flow's extraction serves every corner
-FINAL_ODB  ?= $(FLOW_RESULTS)/6_final.odb
-FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+# Each corner is timed on sign-off's own extraction for it
+FINAL_ODB        ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_PARASITICS ?= $(CURDIR)/$(BUILD)/signoff/full/parasitics
 
 FINAL_CHECKS = scan-shift scan-shift-bad \
                clock-report clock-report-bad \
@@ -71,8 +71,8 @@ FINAL_CHECKS = scan-shift scan-shift-bad \
 final-checks:
 	mkdir -p $(BUILD)/final_checks; rm -f $(BUILD)/final_checks/summary.txt; status=0; \
 	for check in $(FINAL_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) \
-	        GRAY_ODB=$(FINAL_ODB) GRAY_SPEF=$(FINAL_SPEF) > $(BUILD)/final_checks/$$check.log 2>&1; \
+	    if $(MAKE) --no-print-directory $$check CLOCK_ODB=$(FINAL_ODB) CLOCK_PARASITICS=$(FINAL_PARASITICS) \
+	        GRAY_ODB=$(FINAL_ODB) GRAY_PARASITICS=$(FINAL_PARASITICS) > $(BUILD)/final_checks/$$check.log 2>&1; \
 	    then result=PASS; else result=FAIL; status=1; fi; \
 	    echo "$$result  $$check" | tee -a $(BUILD)/final_checks/summary.txt; \
 	done; exit $$status

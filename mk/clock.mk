@@ -9,9 +9,15 @@ CLOCK_ODB     ?= $(CLOCK_BUILD)/results/ihp-sg13g2/rse/base/4_cts.odb
 CLOCK_MODES   ?= func shift
 CLOCK_CORNERS ?= slow typ fast
 
-# Extracted parasitics, one file a corner with %CORNER% in its name.
-# Left empty, the report estimates them from placement.
-CLOCK_SPEF    ?=
+# Sign-off's extraction, one SPEF a corner, read for a routed database.
+# CLOCK_SPEF names one file in their place, with %CORNER% standing for
+# slow, typ or fast, and the report says so. A database with no routing
+# is timed on placement estimates.
+CLOCK_PARASITICS ?= $(CLOCK_ROOT)/build/signoff/full/parasitics
+CLOCK_SPEF       ?=
+CLOCK_PVT_slow    = slow_1p08V_125C
+CLOCK_PVT_typ     = typ_1p20V_25C
+CLOCK_PVT_fast    = fast_1p32V_m40C
 
 CLOCK_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
 CLOCK_SRAM_LIB  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -25,11 +31,13 @@ CLOCK_LIBS_fast = $(CLOCK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 .PHONY: clock-report clock-report-bad
 
+clock_spef = $(if $(CLOCK_SPEF),$(subst %CORNER%,$(1),$(CLOCK_SPEF)),$(CLOCK_PARASITICS)/$(CLOCK_PVT_$(1)).spef)
+
 # One session for each mode and corner: mode, corner, limits file
 define clock_session
 CLOCK_ODB=$(CLOCK_ODB) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_LIMITS=$(3) \
 CLOCK_SDC=$(CLOCK_ROOT)/constraints/rse_$(1).sdc CLOCK_LIBS="$(CLOCK_LIBS_$(2))" \
-CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_RC=$(CLOCK_PLATFORM)/setRC.tcl \
+CLOCK_SPEF=$(call clock_spef,$(2)) CLOCK_SPEF_GIVEN=$(if $(CLOCK_SPEF),1) CLOCK_RC=$(CLOCK_PLATFORM)/setRC.tcl \
 openroad -no_init -threads 2 -exit $(CLOCK_ROOT)/scripts/clock_report.tcl
 endef
 
@@ -43,7 +51,7 @@ clock-report:
 	set -o pipefail; status=0; rm -f $(CLOCK_BUILD)/clock_report.txt; \
 	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS), \
 	    $(call clock_session,$(mode),$(corner),) 2>&1 | tee -a $(CLOCK_BUILD)/clock_report.txt || status=1;)) \
-	grep -E "^(MISS|PASS)  " $(CLOCK_BUILD)/clock_report.txt; \
+	grep -E "^(Parasitics|MISS|PASS)  " $(CLOCK_BUILD)/clock_report.txt; \
 	exit $$status
 
 # ----------------------------------------------------------------------

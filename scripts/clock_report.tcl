@@ -42,16 +42,6 @@ foreach sdc $::env(CLOCK_SDC) {
 }
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics where given, else the placement estimate
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    read_spef [string map [list %CORNER% $corner] $::env(CLOCK_SPEF)]
-    set parasitics extracted
-} else {
-    source $::env(CLOCK_RC)
-    estimate_parasitics -placement
-    set parasitics estimated
-}
-
 set block [ord::get_db_block]
 set macro_masters {}
 foreach inst [$block getInsts] {
@@ -60,6 +50,54 @@ foreach inst [$block getInsts] {
         lappend macro_masters [$master getName]
     }
 }
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+proc fail {message} {
+    puts "MISS  $message"
+    exit 1
+}
+
+proc database_routed {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A routed database is timed with its own corner's SPEF and nothing else.
+# The SPEF must be newer than the database, because one left from an
+# earlier extraction would be read without a warning.
+set spef [string trim [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]]
+if {[database_routed]} {
+    if {$spef eq ""} {
+        fail "no SPEF given for corner $corner of a routed database"
+    }
+    if {![file readable $spef]} {
+        fail "cannot read $spef for corner $corner"
+    }
+    if {[file mtime $spef] < [file mtime $::env(CLOCK_ODB)]} {
+        fail "$spef is older than $::env(CLOCK_ODB)"
+    }
+    if {[catch {read_spef $spef} message]} {
+        fail "read_spef $spef: $message"
+    }
+    set parasitics "parasitics from [file tail $spef]"
+    set origin "read [file normalize $spef]"
+    if {[info exists ::env(CLOCK_SPEF_GIVEN)] && $::env(CLOCK_SPEF_GIVEN) ne ""} {
+        append origin " (given by CLOCK_SPEF, not the corner's own extraction)"
+    }
+} else {
+    source $::env(CLOCK_RC)
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+    set origin "placement estimate, no SPEF read because the database is not routed"
+}
+puts "Parasitics  mode $mode, corner $corner: $origin"
 
 # ----------------------------------------------------------------------
 # Measurement
@@ -263,7 +301,7 @@ if {$slew_limit ne ""} {
 # ----------------------------------------------------------------------
 
 puts ""
-puts "Clock tree, mode $mode, corner $corner, $parasitics parasitics, in ns"
+puts "Clock tree, mode $mode, corner $corner, $parasitics, in ns"
 puts ""
 set format "%-6s %-6s %-44s %9s %8s %8s %8s %8s  %-12s %s"
 puts [format $format mode corner clock registers min mean max skew limit result]

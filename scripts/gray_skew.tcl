@@ -76,22 +76,53 @@ if {[llength $ideal_clocks]} {
     set clocking "propagated clocks"
 }
 
-# Extracted parasitics where given, else global routes, else placement
-source $::env(GRAY_RC)
-if {[info exists ::env(GRAY_SPEF)] && [string trim $::env(GRAY_SPEF)] ne ""} {
-    set spef [string map [list %CORNER% $corner] $::env(GRAY_SPEF)]
-    if {![file readable $spef]} {
-        fail "cannot read $spef"
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+proc database_routed {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            return 1
+        }
     }
-    read_spef $spef
-    set parasitics "extracted ([file tail $spef])"
+    return 0
+}
+
+# A routed database is timed with its own corner's SPEF and nothing else.
+# The SPEF must be newer than the database, because one left from an
+# earlier extraction would be read without a warning. A database with no
+# routing takes global routes where it has them, else placement.
+set spef [string trim [expr {[info exists ::env(GRAY_SPEF)] ? $::env(GRAY_SPEF) : ""}]]
+source $::env(GRAY_RC)
+if {[database_routed]} {
+    if {$spef eq ""} {
+        fail "no SPEF given for corner $corner of a routed database"
+    }
+    if {![file readable $spef]} {
+        fail "cannot read $spef for corner $corner"
+    }
+    if {[file mtime $spef] < [file mtime $::env(GRAY_ODB)]} {
+        fail "$spef is older than $::env(GRAY_ODB)"
+    }
+    if {[catch {read_spef $spef} message]} {
+        fail "read_spef $spef: $message"
+    }
+    set parasitics "parasitics from [file tail $spef]"
+    set origin "read [file normalize $spef]"
+    if {[info exists ::env(GRAY_SPEF_GIVEN)] && $::env(GRAY_SPEF_GIVEN) ne ""} {
+        append origin " (given by GRAY_SPEF, not the corner's own extraction)"
+    }
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
     set parasitics "global routing estimate"
+    set origin "global routing estimate, no SPEF read because the database is not routed"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"
+    set origin "placement estimate, no SPEF read because the database is not routed"
 }
+puts "Parasitics  corner $corner: $origin"
 
 # ----------------------------------------------------------------------
 # Helpers
