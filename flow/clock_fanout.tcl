@@ -64,9 +64,10 @@ puts "clock_fanout: $split clock nets split"
 # The tree builder can hang a register straight on an upper stage far
 # from the stage's other loads. In run full1 one such pin, 280 um from
 # its driver, had 179 ps of slew at the typical corner against the
-# specification's 150 ps. Registers farther than clock_reach from their
-# driver get a buffer of their own beside the driver, which then drives
-# that wire alone.
+# specification's 150 ps. On a stage that also drives buffers, registers
+# farther than clock_reach from the driver get a buffer of their own
+# beside it, which then drives that wire alone. Leaf nets are left as
+# the tree builder made them.
 set clock_reach 150.0
 set far_count 0
 
@@ -81,6 +82,13 @@ foreach net [$block getNets] {
     if {$driver eq ""} continue
     set name [[$driver getInst] getName]
     if {![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] || ![regexp {^(clkbuf_|clock_)} $name]} continue
+    set stage_loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+            incr stage_loads
+        }
+    }
+    if {!$stage_loads} continue
     lassign [[$driver getInst] getLocation] driver_x driver_y
 
     foreach iterm [$net getITerms] {
