@@ -59,7 +59,8 @@ signoff: finish
 FINAL_ODB        ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_PARASITICS ?= $(CURDIR)/$(BUILD)/signoff/full/parasitics
 
-FINAL_CHECKS = scan-shift scan-shift-bad \
+FINAL_CHECKS = floorplan-check floorplan-check-bad \
+               scan-shift scan-shift-bad \
                clock-report clock-report-bad \
                gray-skew gray-skew-bad \
                lanes-long lanes-long-fail \

@@ -12,7 +12,7 @@ FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_CONFIG) RSE_BUILD=$(FLOW_BUILD) $(if $(RTL_FILES),RTL_FILES="$(RTL_FILES)")
 
-.PHONY: synth floorplan place cts grt route finish place-timing place-triage power-sources flow-images floorplan-check floorplan-check-bad flow-clean
+.PHONY: synth floorplan gp place cts grt route finish place-timing place-triage power-sources flow-images floorplan-check floorplan-check-bad flow-clean
 
 # ----------------------------------------------------------------------
 # Stages
@@ -29,6 +29,11 @@ $(FLOW_BUILD)/floorplan/floorplan.mk: $(FLOW_RESULTS)/1_synth.odb $(FLOW_ROOT)/f
 floorplan: synth
 	$(MAKE) -f $(FLOW_MK) $(FLOW_BUILD)/floorplan/floorplan.mk
 	$(ORFS) floorplan
+
+# Global placement with its hooks, which move the SRAM interface flops
+# and stitch the scan chains
+gp: floorplan
+	$(ORFS) 3_3_place_gp
 
 place: floorplan
 	$(ORFS) place
@@ -69,12 +74,18 @@ flow-images:
 # Floorplan and scan targets
 # ----------------------------------------------------------------------
 
+# The legal placement unless FLOORPLAN_STAGE=3_3_place_gp, where the
+# items that need legal cells take their global placement form.
+FLOORPLAN_STAGE ?= 3_place
+FLOORPLAN_MODE   = $(if $(filter 3_3_place_gp,$(FLOORPLAN_STAGE)),--global-placement)
+
 floorplan-check:
 	openroad -no_init -threads 2 -exit -python $(FLOW_ROOT)/scripts/check_floorplan.py \
-	    --odb $(FLOW_RESULTS)/3_place.odb --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb \
+	    --odb $(FLOW_RESULTS)/$(FLOORPLAN_STAGE).odb $(FLOORPLAN_MODE) --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb \
 	    --config $(FLOW_CONFIG)
 
-# The bad input must fail the check, on its wrongly oriented bank above all.
+# The bad input must fail the check in both forms, on its wrongly oriented
+# bank and on the buffer fixed in a halo above all.
 floorplan-check-bad:
 	mkdir -p $(FLOW_BUILD)
 	openroad -no_init -threads 2 -exit -python $(FLOW_ROOT)/scripts/check_floorplan.py \
@@ -83,6 +94,14 @@ floorplan-check-bad:
 	    test $$? -eq 1
 	grep -q "^MISS  bank 5 orientation R0, MX wanted" $(FLOW_BUILD)/floorplan_bad.log
 	grep -q "^MISS  pin edges by interface" $(FLOW_BUILD)/floorplan_bad.log
+	grep -q "^MISS  no cell inside a macro halo (1 found" $(FLOW_BUILD)/floorplan_bad.log
+	openroad -no_init -threads 2 -exit -python $(FLOW_ROOT)/scripts/check_floorplan.py \
+	    --def $(FLOW_ROOT)/tests/cases/floorplan_bad/rse_bad.def --global-placement \
+	    --config $(FLOW_ROOT)/tests/cases/floorplan_bad/config.mk > $(FLOW_BUILD)/floorplan_bad_gp.log 2>&1; \
+	    test $$? -eq 1
+	grep -q "^MISS  bank 5 orientation R0, MX wanted" $(FLOW_BUILD)/floorplan_bad_gp.log
+	grep -q "^MISS  no fixed cell inside a macro halo (1 found" $(FLOW_BUILD)/floorplan_bad_gp.log
+	grep -q "^MISS  every supply pin on a supply net by the stored rules" $(FLOW_BUILD)/floorplan_bad_gp.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -202,15 +202,24 @@ def check_link_faces_manager(block, boxes, links):
 # Keep-outs
 # ----------------------------------------------------------------------
 
-def check_keepouts(block, boxes, halo_x, halo_y):
+def check_keepouts(block, boxes, halo_x, halo_y, legal=True):
     zones = [(place[0] - halo_x, place[1] - halo_y, place[2] + halo_x, place[3] + halo_y) for place in boxes.values()]
     rows = [box(block, row.getBBox()) for row in block.getRows()]
     crossing = [row for row in rows if any(overlaps(row, zone) for zone in zones)]
     expect(not crossing, f"no cell row inside a macro halo of {halo_x} x {halo_y} um ({len(crossing)} found)")
-    intruders = [inst.getName() for inst in block.getInsts()
+    intruders = [inst for inst in block.getInsts()
                  if not inst.getMaster().isBlock() and inst.isPlaced()
                  and any(overlaps(box(block, inst.getBBox()), zone) for zone in zones)]
-    expect(not intruders, f"no cell inside a macro halo ({len(intruders)} found{': ' + intruders[0] if intruders else ''})")
+    if legal:
+        names = [inst.getName() for inst in intruders]
+        expect(not names, f"no cell inside a macro halo ({len(names)} found{': ' + names[0] if names else ''})")
+        return
+
+    # Global placement overlaps the halos. Detailed placement moves every
+    # movable cell onto a row, and the rows stop short of the halos.
+    fixed = [inst.getName() for inst in intruders if inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")]
+    print(f"note  {len(intruders) - len(fixed)} movable cells in a macro halo are left to detailed placement")
+    expect(not fixed, f"no fixed cell inside a macro halo ({len(fixed)} found{': ' + fixed[0] if fixed else ''})")
 
 
 # ----------------------------------------------------------------------
@@ -276,7 +285,7 @@ def check_pins(block, core, boxes, places):
 # Routing layers and grid
 # ----------------------------------------------------------------------
 
-def check_layers(block, places, values):
+def check_layers(block, places, values, legal=True):
     expect(values.get("MAX_ROUTING_LAYER") == TOP_LAYER, f"MAX_ROUTING_LAYER {values.get('MAX_ROUTING_LAYER')}, {TOP_LAYER} wanted")
     tech = block.getTech()
     top = tech.findLayer(TOP_LAYER).getRoutingLevel()
@@ -292,10 +301,16 @@ def check_layers(block, places, values):
                     above.add(layer.getName())
     expect(not above, f"no supply wire above {TOP_LAYER} ({', '.join(sorted(above)) or 'none'})")
 
+    # Cells added in global placement are joined to the grid after detailed
+    # placement, so the database's own connection rules are applied here.
+    rules = ""
+    if not legal:
+        print(f"note  {block.globalConnect(False, False)} supply pins joined by the stored connection rules")
+        rules = " by the stored rules"
     floating = [f"{inst.getName()}/{iterm.getMTerm().getName()}" for inst in block.getInsts()
                 for iterm in inst.getITerms()
                 if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
-    expect(not floating, f"every supply pin on a supply net ({len(floating)} not{': ' + floating[0] if floating else ''})")
+    expect(not floating, f"every supply pin on a supply net{rules} ({len(floating)} not{': ' + floating[0] if floating else ''})")
 
     straps = {}
     for net in block.getNets():
@@ -471,6 +486,7 @@ def main():
     parser.add_argument("--floorplan", help="database right after floorplan init, for the starting utilization")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--allow-unstitched", action="store_true", help="pass a database whose chains are not stitched yet")
+    parser.add_argument("--global-placement", action="store_true", help="database from global placement, not yet legal")
     options = parser.parse_args()
     if not options.odb and not options.def_path:
         sys.exit("check_floorplan.py: give --odb or --def")
@@ -488,10 +504,10 @@ def main():
     boxes = check_macros(block, core, banks, links)
     check_link_faces_manager(block, boxes, links)
     if boxes:
-        check_keepouts(block, boxes, halo_x, halo_y)
+        check_keepouts(block, boxes, halo_x, halo_y, not options.global_placement)
     places = pin_places(block)
     check_pins(block, core, boxes, places)
-    check_layers(block, places, values)
+    check_layers(block, places, values, not options.global_placement)
     check_scan(block, options.allow_unstitched)
 
     print(f"{len(misses)} missed")

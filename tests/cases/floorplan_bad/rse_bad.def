@@ -1,5 +1,5 @@
 # ======================================================================
-# rse_bad.def  floorplan with misplaced bank, pin and flip-flop
+# rse_bad.def  floorplan with misplaced bank, pin, flip-flop and buffer
 # ======================================================================
 
 VERSION 5.8 ;
@@ -455,7 +455,7 @@ ROW ROW_443 CoreSite 10080 1035720 FS DO 331 BY 1 STEP 480 0 ;
 ROW ROW_444 CoreSite 10080 1039500 N DO 331 BY 1 STEP 480 0 ;
 ROW ROW_445 CoreSite 10080 1043280 FS DO 331 BY 1 STEP 480 0 ;
 ROW ROW_446 CoreSite 10080 1047060 N DO 331 BY 1 STEP 480 0 ;
-COMPONENTS 10 ;
+COMPONENTS 11 ;
 - u_crossbar.g_bank\[0\].bank.macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 188960 859500 ) N ;
 - u_crossbar.g_bank\[1\].bank.macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1013440 859500 ) N ;
 - u_crossbar.g_bank\[2\].bank.macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1837920 859500 ) N ;
@@ -466,6 +466,7 @@ COMPONENTS 10 ;
 - u_crossbar.g_bank\[7\].bank.macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 2613120 211680 ) FS ;
 - u_buffer_manager.u_link.macro RM_IHPSG13_2P_512x16_c2_bm_bist + FIXED ( 439680 521640 ) N ;
 - u_regs.counter_reg sg13g2_dfrbpq_1 + PLACED ( 3000000 600480 ) N ;
+- u_regs.halo_buffer sg13g2_buf_1 + FIXED ( 176160 900720 ) N ;
 END COMPONENTS
 PINS 3 ;
 - lane0_data[0] + NET lane0_data[0] + DIRECTION INPUT + USE SIGNAL
