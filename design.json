@@ -50,7 +50,8 @@
       "+test=exhaustion",
       "+test=registers",
       "+test=burst",
-      "+test=contention"
+      "+test=contention",
+      "+test=skid"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1220,6 +1220,31 @@ def gen_contention():
 
 
 # ----------------------------------------------------------------------
+# skid: the forward writer held behind both readers and the return writer
+# ----------------------------------------------------------------------
+
+def gen_skid():
+    case = Case("skid", 12)
+    case.lane_barrier()
+    case.radio_barrier()
+
+    # One queue a direction and fixed lengths keep the return writer and
+    # both readers on the banks that the forward writer needs next
+    fwd_streams = [m.ChannelStream(vc, 8) for vc in range(2)]
+    ret_streams = [m.ChannelStream(0, 4)]
+    fill_streams(case, fwd_streams, Feeder(case, [17], [0], True), 50, lane_sink(case))
+    fill_streams(case, ret_streams, Feeder(case, [33], [0], False), 30, radio_sink(case))
+    case.lane_barrier()
+    case.radio_barrier()
+
+    fwd, ret, fwd_phase, ret_phase, realign = run_model(case, flags_all(MAY_DROP), flags_all(MAY_DROP))
+    standard_checks(case, 1, 0, FWD, fwd_phase[1], True)
+    standard_checks(case, 1, 0, RET, ret_phase[1], True)
+    case.check(1, 0, LANE_REALIGN, EXACT, realign[1])
+    write_case(case, fwd, ret)
+
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
@@ -1230,7 +1255,8 @@ def gen_lanes_long():
 
 def main():
     for generate in (gen_workload, gen_burst, gen_latency, gen_lanes, gen_errors,
-                     gen_exhaustion, gen_registers, gen_resets, gen_contention, gen_lanes_long):
+                     gen_exhaustion, gen_registers, gen_resets, gen_contention, gen_skid,
+                     gen_lanes_long):
         generate()
         print("wrote", generate.__name__[4:])
 

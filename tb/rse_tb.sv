@@ -2073,6 +2073,7 @@ module rse_tb;
       "exhaustion": run_exhaustion();
       "registers":  run_registers();
       "contention": run_contention();
+      "skid":       run_contention();
       "resets":     run_resets();
       default:      fail({"unknown run ", test_name});
     endcase
