@@ -15,3 +15,26 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "pre_global_route: non-default rule taken off $cleared tree nets"
+
+# ----------------------------------------------------------------------
+# Layer capacity
+# ----------------------------------------------------------------------
+
+# The placement keeps the floorplan's reserve, but global routing gets
+# more of Metal3 and Metal5. With the core_clk side of each lane outside
+# its fence, the read words cross the fence edges, and a trial overflowed
+# there (x = 820, 1800 and 3200 um, up to 200 um from the south edge) by
+# 27 on Metal3 and 79 on Metal5, while Metal5 was 29% used overall.
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal5 0.05
+
+# ----------------------------------------------------------------------
+# Repair margins
+# ----------------------------------------------------------------------
+
+# The repair after global routing aims 30% under the slew limit and 20%
+# under the capacitance limits. Routed and extracted, run full2 had 629
+# pins over the 1 ns slew limit at the slow corner (worst 1.98 ns, on
+# lane clock gate enables), where global routing had estimated 39.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN)  20
