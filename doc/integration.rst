@@ -9,77 +9,74 @@ RSE integration notes
 1 Block
 =======
 
-The RSE is delivered as one flat hard block, ``rse``, in IHP SG13G2. It
-contains about 32,000 placed cells and nine SRAMs and runs from a 120 MHz
+The RSE is delivered as one flat hard block, ``rse``, in IHP SG13G2, with
+nine SRAMs and about 114,000 placed standard cells, running from a 120 MHz
 core clock. The block is long and narrow. The SerDes PHY is placed along its
-south edge and the backbone transmitter along its north edge, the radio
+south edge and the backbone transmitter along its north edge. The radio
 baseband meets it at the west end, and its registers, clocks, resets and
 test ports are at the east end. Its supply pins are TopMetal1 straps, and
 TopMetal2 over the block is left to the chip.
 
 Where these notes say that the chip must do something, the block's timing
-and function rest on it. Section 7 collects these assumptions.
+and function rest on it. Section 11 collects these assumptions.
+
+Figures marked with a run name (run full1) come from that run's database
+and records and will change with the closure runs. The others are fixed by
+the specification, the constraints or the floorplan scripts.
 
 1.1 Outline
 -----------
 
-The core is 3984 um by 1331 um (run trial2), in a ratio of 3:1 whose long
-edges carry the lanes and the backbone output. It is sized at 53% starting
-utilization from the synthesized cell area (about 1.5 mm² with scan
-flip-flops) and the 1.29 mm² of SRAMs. The plan's 3.5 mm by 1.17 mm assumed
-0.9 mm² of standard cells, and the outline will shrink if the logic does. The outline
-is the core with a margin for the pins on every side. The LEF abstract gives
-the exact outline, pin shapes and supply straps.
+The outline is given below. The core is sized at 53% starting utilization
+for the frozen RTL, macros included, at a ratio of about 3:1.
 
-Eight bank SRAMs stand in two rows of four, the north row flush with the
-north core edge and the south row about 200 um above the south edge, with
-the lane buffers in the strip below it. The link SRAM is at the west center.
+.. table:: Outline
 
-The edges and what meets them are shown below, with the pin count of each
-edge.
+   ========================= ==============================================
+   Item                      Value
+   ========================= ==============================================
+   die                       4037.76 um x 1364.58 um, origin at the
+                             south-west corner
+   core                      4017.6 um x 1341.9 um, from (10.08, 11.34) um
+   layers used               Metal1 to TopMetal1
+   placed standard cells     113,614, of which 84,407 logic (run full1)
+   SRAMs                     8 x RM_IHPSG13_1P_512x64_c2_bm_bist,
+                             1 x RM_IHPSG13_2P_512x16_c2_bm_bist
+   ========================= ==============================================
 
-.. table:: Block edges
-
-   ====== ============ ========================= ================================================= ====
-   Edge   Core length  Neighbor                  Interfaces                                        Pins
-   ====== ============ ========================= ================================================= ====
-   south  3.5 mm       SerDes PHY                four lanes with their recovered clocks            76
-   north  3.5 mm       backbone transmitter      backbone output, at the west end of the edge      72
-   west   1.17 mm      radio baseband            radio return input, radio forward output          70
-   east   1.17 mm      chip control and test     AXI4-Lite, clocks, resets, scan                   140
-   ====== ============ ========================= ================================================= ====
-
-1.2 Hand-off views
-------------------
-
-The block is handed to the chip as the views below.
-
-.. table:: Hand-off views
-
-   ========== ===============================================================
-   View       Content
-   ========== ===============================================================
-   GDS        layout, Metal1 to TopMetal1
-   LEF        abstract: outline, pins, supply straps, obstructions
-   Liberty    timing at the pins, including the block's clock insertion
-   netlist    gate-level Verilog after scan insertion
-   SPEF       parasitics of the block's nets
-   SDC        constraints of the func and shift modes
-   ========== ===============================================================
-
-The abstract obstructs Metal1 to TopMetal1 over the whole outline apart from
-the pins, so the chip routes nothing of its own over the block below
-TopMetal2.
+The eight bank SRAMs stand in two rows of four, the north row flush with
+the north core edge and the south row about 200 um above the south edge,
+with the lane buffers in the strip below it. The link SRAM is at the west
+center.
 
 2 Pins
 ======
 
-2.1 Lane pins
+2.1 Edges
+---------
+
+Every signal pin is a 0.2 um by 0.72 um rectangle at the die edge, on the
+layer given below. Positions are the pin centers, measured along the edge from
+the die's south-west corner, and come from the abstract of run full1.
+
+.. table:: Pins by edge
+
+   ====== ======= ======= ================= ========================================
+   Edge   Layer   Pitch   Span (um)         Interfaces, in order along the edge
+   ====== ======= ======= ================= ========================================
+   south  Metal2  4.8 um  468.96 to 3568.80 lanes 0 to 3 with rx_clk0 to rx_clk3
+   north  Metal2  4.8 um  219.36 to 560.16  backbone output
+   west   Metal3  4.2 um  637.56 to 927.36  radio forward output, radio return input
+   east   Metal3  4.2 um  261.66 to 900.06  test, resets, clocks, AXI4-Lite
+   ====== ======= ======= ================= ========================================
+
+2.2 Lane pins
 -------------
 
 The lane pins face the PHY along the south edge and follow the PHY's pin
 order. The four lane groups follow each other from west to east, lane 0
-first, and every group has the 19 pins below, listed from west to east.
+first, and every group holds the 19 pins below, listed from west to east at
+a pitch of 4.8 um.
 
 .. table:: Pins of lane N, west to east
 
@@ -93,128 +90,222 @@ first, and every group has the 19 pins below, listed from west to east.
    12 to 19  ``laneN_data[7]`` to ``laneN_data[0]``
    ========= ==========================================
 
+The groups are placed as shown below (run full1).
+
+.. table:: Lane groups on the south edge
+
+   ====== =================== ==============
+   Lane   Group span (um)     rx_clkN (um)
+   ====== =================== ==============
+   0      468.96 to 555.36    512.16
+   1      1473.60 to 1560.00  1516.80
+   2      2477.76 to 2564.16  2520.96
+   3      3482.40 to 3568.80  3525.60
+   ====== =================== ==============
+
 Byte 0 of a column arrives on bits 15:8 of lane 0, so the byte order rises
 from west to east along the whole edge, and each K flag stands next to the
-byte that it marks. With the clock pin at the middle of its group, the
-lane's input flip-flops, placed within 100 um of their pins, hang on a short
-tree rooted at the middle of the group. The chip must bring the PHY's pins
-to the block in this order.
+byte that it marks. The lane's input flip-flops are placed within 100 um of
+their pins, on a short tree rooted at the clock pin in the middle of the
+group. The chip must bring the PHY's pins to the block in this order.
 
-2.2 Other pins
+2.3 Other pins
 --------------
 
-The other interfaces are placed as shown below. Each interface's pins stand
-together, with bus bits in order.
+The other interfaces are placed as shown below (run full1). Each
+interface's pins stand together, with bus bits in order.
 
 .. table:: Other interfaces
 
-   ===================== ====== ================================================ ====
-   Interface             Edge   Ports                                            Pins
-   ===================== ====== ================================================ ====
-   radio return input    west   ``radio_in_*``                                   35
-   radio forward output  west   ``radio_out_*``                                  35
-   backbone output       north  ``bb_*``, at the west end, clear of the bank row 72
-   AXI4-Lite             east   ``axi_*``                                        106
-   clocks and resets     east   ``core_clk``, ``cfg_clk``, ``core_rst_n``,       8
-                                ``cfg_rst_n``, ``rx_rst0_n`` to ``rx_rst3_n``
-   test                  east   ``scan_en``, ``test_mode``, ``scan_in[11:0]``,   26
+   ===================== ====== ================================================ ==== ===================
+   Interface             Edge   Ports                                            Pins Span (um)
+   ===================== ====== ================================================ ==== ===================
+   radio forward output  west   ``radio_out_*``                                  35   637.56 to 780.36
+   radio return input    west   ``radio_in_*``                                   35   784.56 to 927.36
+   backbone output       north  ``bb_*``, at the west end, clear of the bank row 72   219.36 to 560.16
+   test                  east   ``scan_en``, ``test_mode``, ``scan_in[11:0]``,   26   261.66 to 366.66
                                 ``scan_out[11:0]``
-   ===================== ====== ================================================ ====
+   resets                east   ``core_rst_n``, ``cfg_rst_n``, ``rx_rst0_n`` to  6    370.86 to 391.86
+                                ``rx_rst3_n``
+   clocks                east   ``core_clk``, ``cfg_clk``                        2    417.06, 438.06
+   AXI4-Lite             east   ``axi_*``                                        106  459.06 to 900.06
+   ===================== ====== ================================================ ==== ===================
 
 The lane resets enter at the east end with the other resets, and not beside
 their lanes, because they come from the chip's reset control.
 
-2.3 Port timing
----------------
+3 Keep-outs
+===========
 
-The chip's share of each period at the block's pins is given below. An input
-delay is the latest time after the clock edge at which the chip delivers an
-input, and an output delay is the time that the chip needs between the
-block's output and the next clock edge. The earliest input delay is 0 unless
-stated.
+The abstract obstructs every layer from Metal1 to TopMetal1 over the whole
+outline, so the chip routes nothing of its own over the block below
+TopMetal2. Nothing of the block lies on TopMetal2 or TopVia2: no wire, pin,
+fill or obstruction. The chip may use TopMetal2 over the whole block, and
+must drop to the block only through TopVia2 onto the block's supply straps.
 
-.. table:: Port budgets
+The chip's own TopMetal2 lines above the block must keep the kit's TM2.bR
+rule. Where one of two TopMetal2 lines is wider than 5 um and they run side
+by side for more than 50 um, they must be at least 5 um apart. This binds the
+chip's supply straps across the block and their ring.
 
-   ================= ============ ================ ================= =====================================
-   Interface         Clock        Input (ns)       Output (ns)       Counted from
-   ================= ============ ================ ================= =====================================
-   lanes             rx_clkN      0.6 min, 3.3 max none              rx_clkN at the block's pin
-   radio ports       core_clk     4.2              4.2               core_clk at the port registers
-   backbone output   core_clk     3.8              3.8               core_clk at the port registers
-   AXI4-Lite         cfg_clk      7.5              7.5               cfg_clk at the port registers
-   scan, shift mode  chain clock  8.0              8.0               the shift clock at the port registers
-   ================= ============ ================ ================= =====================================
-
-The PHY must therefore change a lane's data and K flags only between 0.6 ns
-and 3.3 ns after the rising edge of its rx_clkN at the block's pin. The
-other budgets count from the mean clock arrival at the block's port
-registers, and the Liberty view adds the block's insertion delay to its
-arcs, so the chip times those ports against that view.
-
-Every input is taken to be driven no more weakly than by ``sg13g2_buf_4``,
-and every output to drive at most 20 fF beyond its pin.
-
-3 Clocks
+4 Supply
 ========
 
-3.1 Clock inputs
+4.1 Supply pins
+---------------
+
+The block has one supply net, VDD, at 1.2 V nominal, and one ground net,
+VSS. The SRAMs' core and array supplies are joined to VDD inside the block.
+The grid inside the block has Metal1 rails under the standard cell rows,
+Metal5 straps across the SRAMs' Metal4 supply pins and vertical TopMetal1
+straps. The TopMetal1 straps are the block's supply pins, laid out as given
+below.
+
+.. table:: TopMetal1 supply straps
+
+   ================ =================================================
+   Item             Value
+   ================ =================================================
+   width            3.2 um
+   pitch, each net  75.6 um, 53 straps a net
+   VSS centers      x = 28.98 um + k x 75.6 um, k = 0 to 52
+   VDD centers      x = 66.78 um + k x 75.6 um, k = 0 to 52
+   length           y = 11.1 um to 1353.5 um, the height of the core
+   ================ =================================================
+
+The chip's TopMetal2 straps cross the block's straps and join them with
+TopVia2 at every crossing of the same net.
+
+4.2 IR drop
+-----------
+
+The block's static IR drop is judged with its supply fed at the crossings of
+its TopMetal1 straps with the chip's TopMetal2 straps. The chip is assumed
+to run its TopMetal2 straps across the block from west to east, each net
+every 200 um, VDD at y = 50 um + k x 200 um and VSS at y = 150 um +
+k x 200 um. This gives 371 feed points a net on a grid of 75.6 um by 200 um,
+and no point of the core is more than about 107 um from a feed point of
+either net. The feed points stand in the sign-off configuration, and ``make
+power-sources`` lists them for the current floorplan. A coarser chip grid
+moves the feed points apart, and the block's figure then no longer holds.
+
+The specification's limit of 2.5% of the supply on each rail covers the
+whole drop from the chip's pads to the cells, so it is shared between the
+chip and the block, whose drops add. The block takes 0.5% of it, about four
+times its measured drop, and the chip's grid from the pads to the feed
+points has the remaining 2.0%. The block's sign-off bar stays at 2.5%, so
+its share is held by the measured figure below, taken by the sign-off's IR
+check at the power of its workload run.
+
+.. table:: Static IR drop of the block
+
+   ========================== ===============================
+   Item                       Value
+   ========================== ===============================
+   block's share              0.5% (6 mV) a rail
+   chip's share               2.0% (24 mV) a rail
+   measured, worst rail       0.13% (1.56 mV) (run full1)
+   block power, func workload 168.4 mW (run full1)
+   ========================== ===============================
+
+5 Clocks
+========
+
+5.1 Clock inputs
 ----------------
 
 The block has the six clock inputs below. Every clock is used on its rising
-edge.
+edge, and every one is propagated inside the block from its own pin.
 
 .. table:: Clock inputs
 
-   ================ ===== =========== ======================================================
-   Clock            Edge  Period (ns) At the block's pins
-   ================ ===== =========== ======================================================
-   core_clk         east  8.333       from the payload reference
-   cfg_clk          east  16.667      core_clk divided by two, rising with every second
-                                      rising edge of core_clk
+   ================ ===== =========== ===================================================
+   Clock            Edge  Period (ns) Source
+   ================ ===== =========== ===================================================
+   core_clk         east  8.333       payload reference, through the chip's clock tree
+   cfg_clk          east  16.667      core_clk divided by two in the chip, rising with
+                                      every second rising edge of core_clk at the pins
    rx_clk0 to 3     south 8.331       recovered per lane by the PHY, 120 MHz +/-200 ppm,
                                       asynchronous to core_clk and to each other
-   ================ ===== =========== ======================================================
+   ================ ===== =========== ===================================================
 
-3.2 cfg_clk alignment
----------------------
+The insertion delays from each clock pin to the block's registers are
+given below at the slow corner (run full1). The port budgets of section 9
+count from the mean, so a chip register that faces a port is clocked for
+the block's mean insertion. At the typical and fast corners core_clk's
+insertion is at most 2.008 ns and 1.498 ns.
+
+.. table:: Insertion delay at the slow corner (run full1)
+
+   ============ ========== =========== ========== ========== ======================
+   Clock        Min (ns)   Mean (ns)   Max (ns)   Skew (ns)  Limit, skew / insertion
+   ============ ========== =========== ========== ========== ======================
+   core_clk     2.401      2.552       2.891      0.490      0.6 / 2.7 ns
+   cfg_clk      2.375      2.385       2.395      0.021      matched to core_clk
+   rx_clk0      1.101      1.185       1.275      0.174      0.5 / 1.5 ns
+   rx_clk1      1.168      1.246       1.343      0.174      0.5 / 1.5 ns
+   rx_clk2      1.135      1.237       1.410      0.275      0.5 / 1.5 ns
+   rx_clk3      1.006      1.162       1.306      0.301      0.5 / 1.5 ns
+   ============ ========== =========== ========== ========== ======================
+
+The core_clk maximum of 2.891 ns is over the specification's 2.7 ns and is
+one of the misses of run full1.
+
+5.2 cfg_clk phase
+-----------------
 
 The chip divides cfg_clk from core_clk, and the block takes it at its own
-pin as a clock synchronous to core_clk. The paths between the two clocks,
-the request and acknowledge handshake between the AXI4-Lite slave and the
-registers, are timed as single-cycle paths of core_clk and are not cut or
-synchronized. Every rising edge of cfg_clk must reach its pin within 0.2 ns
-of the coinciding rising edge of core_clk at its pin, early or late, at
-every corner. Which of two successive core_clk edges cfg_clk follows does
-not matter.
+pin as a clock synchronous to core_clk. The request and acknowledge
+handshake between the AXI4-Lite slave and the registers is timed between the
+two clocks and is not synchronized. The block's timing assumes that the
+coinciding rising edges reach the two pins together. Which of two successive
+core_clk edges cfg_clk follows does not matter.
 
-Inside the block, a delay at the cfg_clk root matches its insertion to that
-of core_clk within 0.3 ns, so at the flip-flops the two edges lie within 0.5
-ns of each other. The block's timing allows for the 0.2 ns at the pins in
-either direction, on the setup and hold of every path between the two
-clocks. The skew adds to the hold requirement of the crossing bits in one
-direction or the other, and a chip that exceeds it can make a crossing bit
-arrive a cycle early, which corrupts a register access without any sign at
-the ports.
+Inside the block a delay at the cfg_clk root matches its insertion to that
+of core_clk within 0.3 ns (cfg_clk 0.167 ns ahead at the slow corner, run
+full1). An offset of the two edges at the pins is taken from the slack of
+the paths between the clocks. The window below is the offset that those
+paths absorb (``make views``, run full1). A late cfg_clk edge takes hold
+slack from core_clk to cfg_clk and setup slack from cfg_clk to core_clk, and
+an early one the other two.
 
-cfg_clk must start without a short pulse, and cfg_rst_n must stay low until
-it runs in this phase (section 4.2).
+.. table:: cfg_clk offset at the pins against core_clk (run full1)
 
-3.3 Lane clocks
+   ======= ============== ===============
+   Corner  Late at most   Early at most
+   ======= ============== ===============
+   slow    0.610 ns       0.283 ns
+   fast    0.198 ns       0.083 ns
+   ======= ============== ===============
+
+The chip must keep cfg_clk within the fast corner's window at its pin, from
+0.083 ns before to 0.198 ns after the coinciding core_clk edge.
+Outside it a crossing bit can be taken a cycle early or late, which corrupts
+a register access without any sign at the ports. cfg_clk must start without
+a short pulse, and cfg_rst_n must stay low until it runs in this phase
+(section 6.2).
+
+5.3 Lane clocks
 ---------------
 
 Each rx_clkN comes from the PHY with its lane's data. It clocks only that
 lane's input registers and the write side of its FIFO, and needs no relation
-to the other lanes or to core_clk. The block never stalls the lanes. A lane
-that stops while its reset is high stops the forward direction, because the
-deskew waits for a word from every lane. The chip must therefore hold a
-lane's rx_rstN_n low while the PHY has not locked to that lane. The remote
-transmitter must insert ALIGN and SKIP columns as the specification requires
-(section 3.1).
+to the other lanes or to core_clk. The PHY must change a lane's data and K
+flags only between 0.6 ns and 3.3 ns after the rising edge of its rx_clkN at
+the block's pin. The window counts at the pin, so the lane tree's insertion
+counts against hold inside the block. In run full1 one lane input missed
+hold by 0.080 ns at the slow corner (``lane1_data[11]``).
 
-4 Resets
+The block never stalls the lanes. A lane that stops while its reset is high
+stops the forward direction, because the deskew waits for a word from every
+lane. The chip must therefore hold a lane's rx_rstN_n low while the PHY has
+not locked to that lane. The remote transmitter must insert ALIGN and SKIP
+columns as the specification requires (section 3.1).
+
+6 Resets
 ========
 
-4.1 Reset inputs
+6.1 Reset inputs
 ----------------
 
 Each clock domain has its own active-low reset input, as shown below.
@@ -233,34 +324,34 @@ A reset input may fall at any time. It must then stay low for at least 16
 core_clk cycles (133 ns) with every clock running, and may rise at any time
 after that. The length covers the two-stage synchronizers of every domain
 that the reset reaches, the handshake between cfg_clk and core_clk and the
-lane buffers' pointer synchronizers.
+lane buffers' pointer synchronizers. The reset inputs have no port budget.
+Each is timed as an asynchronous input into its synchronizers, within
+8.331 ns and without a hold check.
 
 Because core_rst_n and cfg_rst_n are sampled by their own clocks, those
 domains enter reset only while their clocks run. From power-up until both
 clocks have run with the resets low, the block's outputs are undefined.
-scan_en and test_mode must be 0 in functional operation, since test_mode
-bypasses every reset synchronizer.
 
-4.2 Power-up
+6.2 Power-up
 ------------
 
 At power-up the chip must bring the block up in the order below.
 
 #. Hold scan_en and test_mode at 0 and every reset input low from the
    moment the supply is applied.
-#. Start core_clk and cfg_clk, with cfg_clk in the phase of section 3.2.
+#. Start core_clk and cfg_clk, with cfg_clk in the phase of section 5.2.
 #. Keep core_rst_n and cfg_rst_n low for at least the minimum length after
    both clocks run, then release them in either order.
 #. Release each rx_rstN_n once the PHY has locked to lane N and its clock has
    run for the minimum length with the reset low. Lanes may be released at
    different times.
-#. After core_rst_n rises, the block builds its free list (section 4.4). The
+#. After core_rst_n rises, the block builds its free list (section 6.4). The
    radio input then opens, AXI4-Lite accesses are taken, and the deskew
    aligns on the next ALIGN column common to all four lanes.
 
 Software writes the quotas that it wants once the block is ready.
 
-4.3 A reset alone
+6.3 A reset alone
 -----------------
 
 A reset of one domain while the others run has the effects below.
@@ -275,12 +366,12 @@ A reset of one domain while the others run has the effects below.
    |            | Queued packets and frames in progress are lost       | frame being sent stops without its last word. Lane   |
    |            | without being counted. Counters read 0 and every     | words are discarded. The AXI4-Lite slave accepts     |
    |            | QUOTA reads 512. The free list is then built         | nothing, and an access already accepted completes    |
-   |            | (section 4.4).                                       | with SLVERR.                                         |
+   |            | (section 6.4).                                       | with SLVERR.                                         |
    +------------+------------------------------------------------------+------------------------------------------------------+
    | cfg_rst_n  | The AXI4-Lite slave returns to idle. The registers   | Every AXI4-Lite output is low. An access in flight   |
-   |            | keep their contents and traffic goes on. The core    | gets no response, so the chip must reset its         |
-   |            | side drops a request in flight and completes nothing | AXI4-Lite master with cfg_rst_n.                     |
-   |            | for it.                                              |                                                      |
+   |            | keep their contents and traffic goes on. A request   | gets no response, so the chip must reset its         |
+   |            | that the core side has not taken is discarded, and   | AXI4-Lite master with cfg_rst_n.                     |
+   |            | one that it has taken is still carried out.          |                                                      |
    +------------+------------------------------------------------------+------------------------------------------------------+
    | rx_rstN_n  | Lane buffer N is cleared on both sides. The deskew   | No change. The lanes are never stalled, and forward  |
    |            | leaves alignment, aborts a frame in progress         | frames are lost until the lanes are aligned again.   |
@@ -288,7 +379,7 @@ A reset of one domain while the others run has the effects below.
    |            | ALIGN column of all four lanes after the release.    |                                                      |
    +------------+------------------------------------------------------+------------------------------------------------------+
 
-4.4 Free-list build
+6.4 Free-list build
 -------------------
 
 After core_rst_n is released, the buffer manager writes every one of the 512
@@ -301,75 +392,34 @@ until the block is ready, and a read of STATUS then returns ready at 1. The
 chip's AXI4-Lite interconnect and the radio baseband must accept that wait
 without a timeout.
 
-5 Supply
-========
-
-5.1 Supply pins
----------------
-
-The block has one supply net, VDD, at 1.2 V nominal, and one ground net,
-VSS. The SRAMs' core and array supplies are joined to VDD inside the block.
-The grid inside the block has Metal1 rails under the standard cell rows,
-Metal5 straps across the SRAMs' Metal4 supply pins and vertical TopMetal1
-straps. The TopMetal1 straps are the block's supply pins. They run the full
-height of the core in VDD and VSS pairs, 3.2 um wide, one pair every 75.6 um
-from west to east.
-
-Nothing of the block lies on TopMetal2: no wire, via to TopMetal2, pin or
-fill. The chip's horizontal TopMetal2 straps cross the block's TopMetal1
-straps and join them with TopVia2 at every crossing of the same net.
-
-5.2 IR drop
------------
-
-The block's static IR drop is judged with its supply fed at the crossings of
-its TopMetal1 straps with the chip's TopMetal2 straps. This rests on the
-following assumption about the chip: its TopMetal2 straps cross the block
-from west to east, VDD and VSS alternating every 100 um, so that each net has
-one strap every 200 um (VDD at 50 um plus a multiple of 200 um from the
-block's south edge, VSS at 150 um plus a multiple of 200 um). Each net is
-then fed on a grid of 75.6 um by 200 um, about 390 feed points a net, and no
-point of the core is more than about 107 um from a feed point of either
-net. At that pitch most of the
-drop lies in the block's lower layers, which the block controls. A coarser
-chip grid moves the feed points apart, and the block's figure then no longer
-holds.
-
-The block's limit is a static drop of 2.5% of the supply on each rail,
-measured from the feed points to every cell's pins at the power of the
-workload run. The block is one level, so that share is its own in full. The
-chip's drop from its pads to the feed points is not included and adds to the
-block's. The chip's budget for the drop at the block's cells must therefore
-allow for both levels.
-
-6 Scan
+7 Scan
 ======
 
-6.1 Chains
+7.1 Chains
 ----------
 
 The block has twelve scan chains, each from ``scan_in[i]`` to
-``scan_out[i]``, in the clock domains below.
+``scan_out[i]``, in the clock domains below. The lengths are those of the
+stitched layout (run full1).
 
 .. table:: Scan chains
 
-   ========= ================ ===================================================
-   Chain     Clock            Flip-flops
-   ========= ================ ===================================================
-   0 to 6    core_clk         every core_clk flip-flop, balanced over seven chains
-   7         cfg_clk          the AXI4-Lite slave
-   8 to 11   rx_clk0 to 3     the rx_clk side of lane buffers 0 to 3
-   ========= ================ ===================================================
+   ========= ================ ======================================== ===========
+   Chain     Clock            Flip-flops                               Length
+   ========= ================ ======================================== ===========
+   0 to 6    core_clk         every core_clk flip-flop                 1,731 to 1,732
+   7         cfg_clk          the AXI4-Lite slave                      84
+   8 to 11   rx_clk0 to 3     the rx_clk side of lane buffers 0 to 3   620 each
+   ========= ================ ======================================== ===========
 
 No chain crosses a clock domain or ends on a synchronizer's first stage, so
-the chains need no lockup latches. Scan is inserted after synthesis, and the
-length of every chain is given with the netlist at hand-off. The tester
-shifts for as many cycles as the longest chain holds flip-flops.
+the chains need no lockup latches. The tester shifts for as many cycles as
+the longest chain holds flip-flops (1,732 in run full1).
 
-6.2 Shift mode
---------------
+7.2 Test controls
+-----------------
 
-The block is set for shift as shown below.
+The block is set for each mode as shown below.
 
 .. table:: Test controls
 
@@ -383,17 +433,146 @@ The block is set for shift as shown below.
    ================== ============ =====================================
 
 While ``scan_en`` is 1, every flip-flop takes its scan input and every clock
-gate passes its clock. While ``test_mode`` is 1, the reset synchronizers are
-bypassed and each reset input acts on its flip-flops at once, so the chip
-must hold every reset high during shift to avoid clearing the chains.
+gate (``sg13g2_slgcp_1``) passes its clock. While ``test_mode`` is 1, the
+reset synchronizers are bypassed and each reset input acts on its
+flip-flops at once, so the chip must hold every reset high during shift to
+avoid clearing the chains. A reset is applied only with ``scan_en`` low.
+scan_en and test_mode must be 0 in functional operation.
 
-Shift runs at a period of 20 ns, and the tester strobes at 40% of it, which
-gives each scan port the budget of section 2.3. The chip's test access must
-bring the tester's clocks to every clock pin, and the scan ports to the
-tester, within those budgets.
+8 SRAM test pins
+================
 
-7 Assumptions about the chip
-============================
+The SRAMs' built-in test ports are not brought out. Every macro's BIST
+inputs are tied inside the block as given below, so the chip has no SRAM
+test access through the block.
+
+.. table:: SRAM pins tied inside the block
+
+   ======================================================= ==========
+   Pins                                                    Tied to
+   ======================================================= ==========
+   ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,          0
+   ``A_BIST_WEN``, ``A_BIST_REN``, and on the link SRAM
+   the same ``B_BIST_*`` pins
+   ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``, and     0
+   ``B_BIST_*`` buses on the link SRAM
+   ``A_DLY``, ``B_DLY``                                    1
+   ``A_BM``, ``B_BM`` (bit masks)                          all ones
+   ======================================================= ==========
+
+9 Port budgets
+==============
+
+9.1 Functional mode
+-------------------
+
+The chip's share of each period at the block's pins is given below. An
+input delay is the latest time after the clock edge at which the chip
+delivers an input, and an output delay is the time that the chip needs
+between the block's output and the next clock edge. The earliest input
+delay is 0 unless stated. Every input is taken to be driven no more weakly
+than by ``sg13g2_buf_4``, and every output to drive at most 20 fF beyond
+its pin.
+
+.. table:: Port budgets in func
+
+   ================= ============ ================ ================= =====================================
+   Interface         Clock        Input (ns)       Output (ns)       Counted from
+   ================= ============ ================ ================= =====================================
+   lanes             rx_clkN      0.6 min, 3.3 max none              rx_clkN at the block's pin
+   radio ports       core_clk     4.2              4.2               core_clk at the port registers
+   backbone output   core_clk     3.8              3.8               core_clk at the port registers
+   AXI4-Lite         cfg_clk      7.5              7.5               cfg_clk at the port registers
+   scan ports        chain clock  3.3              3.3               chain clock at the port registers
+   resets            none         none             none              asynchronous, section 6.1
+   ================= ============ ================ ================= =====================================
+
+A budget counted at the port registers starts at the mean insertion of
+section 5.1, so the chip times those ports against the block's Liberty
+view, whose arcs hold the insertion.
+
+9.2 Shift mode
+--------------
+
+In shift the tester strobes every port at 40% of the 20 ns shift period, as
+given below. The resets are held high and scan_en and test_mode at 1.
+
+.. table:: Port budgets in shift
+
+   ==================== ================================ ============ =============
+   Ports                Clock                            Input (ns)   Output (ns)
+   ==================== ================================ ============ =============
+   ``scan_in[i]``,      the clock of chain i             8.0          8.0
+   ``scan_out[i]``
+   radio, backbone      core_clk                         8.0          8.0
+   AXI4-Lite            cfg_clk                          8.0          8.0
+   lanes                rx_clkN, at the port registers   8.0          none
+   ==================== ================================ ============ =============
+
+10 Hand-off views
+=================
+
+``make views`` writes the views below from the final database into
+``build/views/``, reads each back with the tool that uses it, and fails on
+any error. The source is the flow's variant ``base`` unless
+``VIEWS_VARIANT`` names another (``make views VIEWS_VARIANT=eco``).
+
+.. table:: Hand-off views
+
+   ================================ ========================================== ==========================================
+   File                             Content                                    Use
+   ================================ ========================================== ==========================================
+   ``rse.gds``                      layout, Metal1 to TopMetal1, with the      chip GDS merge, DRC and LVS
+                                    SRAM layouts
+   ``rse.lef``                      abstract: outline, pins, TopMetal1         chip floorplan, routing and grid
+                                    supply pins, obstructions on Metal1 to
+                                    TopMetal1
+   ``rse_slow.lib``,                timing model in func, one corner each,     chip timing with the block as one cell
+   ``rse_typ.lib``,                 with the clock insertion in its arcs
+   ``rse_fast.lib``
+   ``rse.v``                        logic netlist after scan insertion, with   simulation, equivalence, flat timing
+                                    no fill or antenna cells
+   ``rse_lvs.v``                    netlist with supply pins and every cell    chip LVS
+   ``rse_slow.spef``,               parasitics of every net at each corner     flat timing with ``rse.v``
+   ``rse_typ.spef``,
+   ``rse_fast.spef``
+   ``rse_func.sdc``,                the constraints of each mode as plain      chip constraints at the block's ports,
+   ``rse_shift.sdc``                SDC, with case analysis and the register   flat timing with ``rse.v``
+                                    pins that the port budgets count from
+   ================================ ========================================== ==========================================
+
+The SPEF files are extracted with the kit's OpenRCX rules and its via
+resistances, with the capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one, as for sign-off. On the database of run full1 the slow
+SPEF gives sign-off's slow-corner slack in func (setup -3.388 ns, hold
+-0.080 ns). The Liberty models are written without the SDC's
+driving cells and without its derates, so the chip must apply its own OCV
+derates to the model's arcs. The model gives one clock-to-output delay for
+both the earliest and the latest arrival.
+
+The slow model was compared with flat timing of the same 489 port arcs on
+the database of run full1 (``build/views/port_timing.txt``), as summed up
+below. The differences are flat timing less the model.
+
+.. table:: Slow model against flat timing (run full1)
+
+   ========================= ===================== =====================================
+   Arc                       Flat, no derates      Flat, 5% derates
+   ========================= ===================== =====================================
+   setup at inputs           within 0.001 ns       up to 0.279 ns more (``bb_ready``)
+   hold at inputs            within 0.001 ns       up to 0.181 ns more (``axi_awaddr[2]``)
+   latest clock to output    up to 0.017 ns more   up to 0.226 ns later (``scan_out[0]``)
+   earliest clock to output  up to 0.017 ns more   up to 0.189 ns earlier (``scan_out[0]``)
+   ========================= ===================== =====================================
+
+The hand-off SDC of each mode gives the same timing summary (check_setup,
+worst setup and hold slack, total negative slack and design rule
+violators) as the mode's own SDC on the same database. Its port budgets
+count from the register clock pins that the slow corner's mean arrival
+picks.
+
+11 Assumptions about the chip
+=============================
 
 The block's timing and function rest on the assumptions below. Each is
 stated in the section given.
@@ -403,36 +582,40 @@ stated in the section given.
    +----------------------------------------------------------------------------------+---------+
    | Assumption                                                                       | Section |
    +==================================================================================+=========+
-   | The chip routes nothing over the block below TopMetal2.                          | 1.2     |
+   | The PHY's lane pins meet the block's south pins in the order given.              | 2.2     |
    +----------------------------------------------------------------------------------+---------+
-   | The PHY's lane pins meet the block's south pins in the order given.              | 2.1     |
+   | The chip routes nothing over the block below TopMetal2.                          | 3       |
    +----------------------------------------------------------------------------------+---------+
-   | The PHY changes lane data only in the window given after rx_clkN.                | 2.3     |
+   | The chip's TopMetal2 lines over the block keep the kit's TM2.bR rule.            | 3       |
    +----------------------------------------------------------------------------------+---------+
-   | Inputs are driven and outputs loaded within the stated drive and load.           | 2.3     |
-   +----------------------------------------------------------------------------------+---------+
-   | The chip keeps within its share of every port budget.                            | 2.3     |
-   +----------------------------------------------------------------------------------+---------+
-   | cfg_clk is core_clk divided by two, in phase at the pins within the skew given.  | 3.2     |
-   +----------------------------------------------------------------------------------+---------+
-   | A lane's reset is held low while the PHY has not locked to it.                   | 3.3     |
-   +----------------------------------------------------------------------------------+---------+
-   | Resets are held low for the minimum length with every clock running.             | 4.1     |
-   +----------------------------------------------------------------------------------+---------+
-   | scan_en and test_mode are 0 in functional operation.                             | 4.1     |
-   +----------------------------------------------------------------------------------+---------+
-   | The AXI4-Lite master is reset with cfg_rst_n.                                    | 4.3     |
-   +----------------------------------------------------------------------------------+---------+
-   | The radio baseband and the backbone transmitter discard a frame that a core      | 4.3     |
-   | reset cuts short.                                                                |         |
-   +----------------------------------------------------------------------------------+---------+
-   | The AXI4-Lite interconnect and the radio baseband accept the wait of the         | 4.4     |
-   | free-list build.                                                                 |         |
-   +----------------------------------------------------------------------------------+---------+
-   | The chip's TopMetal2 straps cross the block's straps at the pitch given, with a  | 5.2     |
+   | The chip's TopMetal2 straps cross the block's straps at the pitch given, with a  | 4.2     |
    | via at every crossing.                                                           |         |
    +----------------------------------------------------------------------------------+---------+
-   | The chip budgets its own drop ahead of the feed points.                          | 5.2     |
+   | The chip's drop from its pads to the feed points stays within 2.0% a rail.       | 4.2     |
    +----------------------------------------------------------------------------------+---------+
-   | Every reset is held high, and the tester drives every clock, during shift.       | 6.2     |
+   | cfg_clk is core_clk divided by two, within the phase window given at the pins.   | 5.2     |
+   +----------------------------------------------------------------------------------+---------+
+   | The PHY changes lane data only in the window given after rx_clkN.                | 5.3     |
+   +----------------------------------------------------------------------------------+---------+
+   | A lane's reset is held low while the PHY has not locked to it.                   | 5.3     |
+   +----------------------------------------------------------------------------------+---------+
+   | Resets are held low for the minimum length with every clock running.             | 6.1     |
+   +----------------------------------------------------------------------------------+---------+
+   | The AXI4-Lite master is reset with cfg_rst_n.                                    | 6.3     |
+   +----------------------------------------------------------------------------------+---------+
+   | The radio baseband and the backbone transmitter discard a frame that a core      | 6.3     |
+   | reset cuts short.                                                                |         |
+   +----------------------------------------------------------------------------------+---------+
+   | The AXI4-Lite interconnect and the radio baseband accept the wait of the         | 6.4     |
+   | free-list build.                                                                 |         |
+   +----------------------------------------------------------------------------------+---------+
+   | scan_en and test_mode are 0 in functional operation.                             | 7.2     |
+   +----------------------------------------------------------------------------------+---------+
+   | Every reset is held high, and the tester drives every clock, during shift.       | 7.2     |
+   +----------------------------------------------------------------------------------+---------+
+   | Inputs are driven and outputs loaded within the stated drive and load.           | 9.1     |
+   +----------------------------------------------------------------------------------+---------+
+   | The chip keeps within its share of every port budget.                            | 9       |
+   +----------------------------------------------------------------------------------+---------+
+   | The chip applies its own OCV derates to the Liberty views.                       | 10      |
    +----------------------------------------------------------------------------------+---------+
