@@ -573,6 +573,26 @@ data output and its register. Each macro's clock is planned to arrive about
 0.4 ns before its registers' clock, which adds to the read path's margin and
 to the inputs' hold time of 0.9 to 1.0 ns.
 
+Every data output in use drives one load, placed so that the half-perimeter
+of its net is at most 80 um. The macros' Liberty limit on a data output is
+64 fF at every corner, and half of it is budgeted, because the extracted
+capacitance per micron of the read nets spreads widely with their neighbours.
+The table gives the derivation.
+
+.. table:: Read net length
+
+   ================================== ============ ==============================================
+   Figure                             Value        Basis
+   ================================== ============ ==============================================
+   output limit                       64 fF        macro Liberty, every corner
+   budget                             32 fF        half the limit
+   load pin                           3.2 fF       nand2_1 B at fast (scan flop D 2.6 to 3.0 fF)
+   wire                               0.27 fF/um   highest on the routed read nets over 50 um of
+                                                   run full1 at slow (mean 0.17, kit 0.173)
+   routed length per half-perimeter   1.25         at most 1.10 in run full1
+   longest half-perimeter             80 um        (32 - 3.2) / (0.27 x 1.25) = 85 um
+   ================================== ============ ==============================================
+
 11.3 Return latency
 -------------------
 

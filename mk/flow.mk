@@ -95,6 +95,8 @@ floorplan-check-bad:
 	grep -q "^MISS  bank 5 orientation R0, MX wanted" $(FLOW_BUILD)/floorplan_bad.log
 	grep -q "^MISS  pin edges by interface" $(FLOW_BUILD)/floorplan_bad.log
 	grep -q "^MISS  no cell inside a macro halo (1 found" $(FLOW_BUILD)/floorplan_bad.log
+	grep -q "^MISS  every SRAM read-data net within" $(FLOW_BUILD)/floorplan_bad.log
+	grep -q "^MISS  at most 1 load on every SRAM read-data pin" $(FLOW_BUILD)/floorplan_bad.log
 	openroad -no_init -threads 2 -exit -python $(FLOW_ROOT)/scripts/check_floorplan.py \
 	    --def $(FLOW_ROOT)/tests/cases/floorplan_bad/rse_bad.def --global-placement \
 	    --config $(FLOW_ROOT)/tests/cases/floorplan_bad/config.mk > $(FLOW_BUILD)/floorplan_bad_gp.log 2>&1; \
@@ -102,6 +104,8 @@ floorplan-check-bad:
 	grep -q "^MISS  bank 5 orientation R0, MX wanted" $(FLOW_BUILD)/floorplan_bad_gp.log
 	grep -q "^MISS  no fixed cell inside a macro halo (1 found" $(FLOW_BUILD)/floorplan_bad_gp.log
 	grep -q "^MISS  every supply pin on a supply net by the stored rules" $(FLOW_BUILD)/floorplan_bad_gp.log
+	grep -q "^MISS  every SRAM read-data net within" $(FLOW_BUILD)/floorplan_bad_gp.log
+	grep -q "^MISS  at most 1 load on every SRAM read-data pin" $(FLOW_BUILD)/floorplan_bad_gp.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

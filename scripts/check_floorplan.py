@@ -282,6 +282,51 @@ def check_pins(block, core, boxes, places):
 
 
 # ----------------------------------------------------------------------
+# SRAM read data
+# ----------------------------------------------------------------------
+
+READ_PIN   = re.compile(r"[AB]_DOUT\[\d+\]")
+READ_REACH = 80.0
+READ_LOADS = 1
+
+
+# Half-perimeter of every connected DOUT net and its number of loads
+def check_read_data(block):
+    connected, far, crowded = 0, [], []
+    worst, worst_name = 0.0, None
+    for inst in block.getInsts():
+        if inst.getMaster().getName() not in (BANK_MASTER, LINK_MASTER):
+            continue
+        for pin in inst.getITerms():
+            net = pin.getNet()
+            if net is None or not READ_PIN.fullmatch(pin.getMTerm().getName()):
+                continue
+            loads = [iterm for iterm in net.getITerms() if iterm.getInst().getId() != inst.getId()]
+            ports = list(net.getBTerms())
+            if not loads and not ports:
+                continue
+            connected += 1
+            name = f"{inst.getName()}/{pin.getMTerm().getName()}"
+            if len(loads) + len(ports) > READ_LOADS:
+                crowded.append(f"{name} with {len(loads) + len(ports)}")
+            places = [box(block, iterm.getBBox()) for iterm in [pin] + loads]
+            places += [box(block, shape) for port in ports for bpin in port.getBPins() for shape in bpin.getBoxes()]
+            xs = [(place[0] + place[2]) / 2 for place in places]
+            ys = [(place[1] + place[3]) / 2 for place in places]
+            span = max(xs) - min(xs) + max(ys) - min(ys)
+            if span > worst:
+                worst, worst_name = span, name
+            if span > READ_REACH:
+                far.append(f"{name} {span:.1f} um")
+    if not expect(connected > 0, f"SRAM read-data pins connected ({connected} found)"):
+        return
+    expect(not far, f"every SRAM read-data net within {READ_REACH:.0f} um half-perimeter "
+           f"(worst {worst:.1f} um at {worst_name}, {len(far)} over{': ' + far[0] if far else ''})")
+    expect(not crowded, f"at most {READ_LOADS} load on every SRAM read-data pin "
+           f"({len(crowded)} with more{': ' + crowded[0] if crowded else ''})")
+
+
+# ----------------------------------------------------------------------
 # Routing layers and grid
 # ----------------------------------------------------------------------
 
@@ -507,6 +552,7 @@ def main():
         check_keepouts(block, boxes, halo_x, halo_y, not options.global_placement)
     places = pin_places(block)
     check_pins(block, core, boxes, places)
+    check_read_data(block)
     check_layers(block, places, values, not options.global_placement)
     check_scan(block, options.allow_unstitched)
 

@@ -1,5 +1,5 @@
 # ======================================================================
-# rse_bad.def  floorplan with misplaced bank, pin, flip-flop and buffer
+# rse_bad.def  floorplan with misplaced bank, pin, flip-flops and buffers
 # ======================================================================
 
 VERSION 5.8 ;
@@ -455,7 +455,7 @@ ROW ROW_443 CoreSite 10080 1035720 FS DO 331 BY 1 STEP 480 0 ;
 ROW ROW_444 CoreSite 10080 1039500 N DO 331 BY 1 STEP 480 0 ;
 ROW ROW_445 CoreSite 10080 1043280 FS DO 331 BY 1 STEP 480 0 ;
 ROW ROW_446 CoreSite 10080 1047060 N DO 331 BY 1 STEP 480 0 ;
-COMPONENTS 11 ;
+COMPONENTS 14 ;
 - u_crossbar.g_bank\[0\].bank.macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 188960 859500 ) N ;
 - u_crossbar.g_bank\[1\].bank.macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1013440 859500 ) N ;
 - u_crossbar.g_bank\[2\].bank.macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1837920 859500 ) N ;
@@ -467,6 +467,9 @@ COMPONENTS 11 ;
 - u_buffer_manager.u_link.macro RM_IHPSG13_2P_512x16_c2_bm_bist + FIXED ( 439680 521640 ) N ;
 - u_regs.counter_reg sg13g2_dfrbpq_1 + PLACED ( 3000000 600480 ) N ;
 - u_regs.halo_buffer sg13g2_buf_1 + FIXED ( 176160 900720 ) N ;
+- u_crossbar.g_bank\[0\].bank.rdata\[30\] sg13g2_sdfrbpq_1 + PLACED ( 1500000 699300 ) N ;
+- u_crossbar.g_bank\[1\].bank.rdata\[0\] sg13g2_sdfrbpq_1 + PLACED ( 1015680 846720 ) N ;
+- u_crossbar.g_bank\[1\].bank.dout_repeater sg13g2_buf_4 + PLACED ( 1032480 846720 ) N ;
 END COMPONENTS
 PINS 3 ;
 - lane0_data[0] + NET lane0_data[0] + DIRECTION INPUT + USE SIGNAL
@@ -476,9 +479,12 @@ PINS 3 ;
 - radio_in_valid + NET radio_in_valid + DIRECTION INPUT + USE SIGNAL
   + PORT + LAYER Metal3 ( -360 -100 ) ( 360 100 ) + PLACED ( 360 600600 ) N ;
 END PINS
-NETS 3 ;
+NETS 5 ;
 - lane0_data[0] ( PIN lane0_data[0] ) ;
 - bb_valid ( PIN bb_valid ) ;
 - radio_in_valid ( PIN radio_in_valid ) ;
+- u_crossbar.g_bank\[0\].bank.dout\[30\] ( u_crossbar.g_bank\[0\].bank.macro A_DOUT[30] ) ( u_crossbar.g_bank\[0\].bank.rdata\[30\] D ) ;
+- u_crossbar.g_bank\[1\].bank.dout\[0\] ( u_crossbar.g_bank\[1\].bank.macro A_DOUT[0] ) ( u_crossbar.g_bank\[1\].bank.rdata\[0\] D )
+  ( u_crossbar.g_bank\[1\].bank.dout_repeater A ) ;
 END NETS
 END DESIGN
