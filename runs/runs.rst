@@ -23,11 +23,12 @@ design area including macros, and cells are placed instances without fill.
    full1  b96fd0d, lane fences        placement  -1.127   -104.0    -0.248   n/a      n/a   3.096       113,614
    full1  9766cc9 routing             sign-off   -3.501   -542.4    -0.080   0        0     3.263       118,834
    grt2   66c9954, CI placement       global rt  -0.032   -0.097    +0.040   0        n/a   3.266       118,567
+   full2  grt2 database routed        sign-off   -1.801   -53.22    -0.031   0        0     3.267       118,654
    ====== =========================== ========== ======== ========= ======== ======== ===== =========== =========
 
 Sign-off rows give the worst setup and hold slack of any mode at any
 corner from the sign-off run and its total negative slack of that mode
-(records ``route1.rst`` and ``full1.rst``). The grt2 row holds the
+(records ``route1.rst``, ``full1.rst`` and ``full2.rst``). The grt2 row holds the
 flow's own metrics at the end of global routing (``grt2.rst``). Overflow is that of global
 routing, DRC the sign-off drc group.
 
