@@ -639,8 +639,13 @@ stays inside its lane's part of the strip, within 1.5 ns of insertion and
 12 Floorplan
 ============
 
-The core is about 3.5 mm by 1.17 mm (3:1) at 53% starting utilization,
-macros included. The regions follow the data flow.
+The core is 4017.6 um by 1341.9 um inside a die of 4037.8 um by 1364.6 um.
+Both come from the frozen RTL's synthesized area with scan flip-flops and
+its nine macros at 53% starting utilization and an aspect ratio of 3:1.
+The plan's 3.5 mm by 1.17 mm assumed about 32,000 placed cells, and the
+frozen RTL maps to about 84,000 logic cells (113,614 placed cells in run
+full1), most of them in the extractors, the crossbar and the registers.
+The regions follow the data flow.
 
 .. table:: Floorplan regions
 
@@ -651,8 +656,9 @@ macros included. The regions follow the data flow.
                 40 um apart, with the north-west corner left for the backbone pins
    south row    banks 4 to 7, MX, pins facing north, about 200 um above the south
                 edge, with a street of about 120 um at the middle
-   lane strip   below the south row: the lane buffers under their pins, deskew at
-                the middle below the street
+   lane strip   below the south row: the rx_clk side of each lane buffer in an
+                exclusive fence of 640 um by 160 um under its pins, the core_clk
+                side and the deskew placed by timing between the lanes
    center band  between the rows, about 580 um high, bank interface registers on
                 both macro edges, crossbar buses running east to west
    west         radio ports, return parser and extractor, radio segmenter,
