@@ -36,6 +36,7 @@ coverage:
 -include mk/gray.mk
 -include mk/layout.mk
 -include mk/fourstate.mk
+-include mk/eco.mk
 -include mk/views.mk
 -include mk/formal.mk
 
