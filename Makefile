@@ -48,11 +48,13 @@ ci:
 	bash .ci/checks
 
 # Every stage from synthesis to GDS, the whole sign-off run, which renews
-# runs/signoff.csv, then the project's own checks; a miss in either fails
-# the target.
+# runs/signoff.csv, the project's own checks and the hand-off views; a
+# miss in any of them fails the target.
 signoff: finish
 	status=0; $(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory final-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory views views-check-bad > $(BUILD)/views.log 2>&1 || status=1; \
+	tail -n 20 $(BUILD)/views.log; exit $$status
 
 # ----------------------------------------------------------------------
 # Own checks on the final database
