@@ -103,12 +103,6 @@ modes  = ["func"]
 from   = ["core_rst_n", "cfg_rst_n", "rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "rx_rst3_n"]
 reason = "raw resets, asserted at any time and released through reset synchronizers"
 
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["core_rst_n", "cfg_rst_n", "rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "rx_rst3_n"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds every reset inactive while shifting"
-
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
