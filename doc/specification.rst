@@ -628,13 +628,33 @@ of 12.
 --------------------
 
 The core clock enters at the east and runs on a trunk with no loads to the
-middle of the center band, then on two matched branches east and west. The
-slow-corner budget is 0.5 ns to the middle, 0.5 ns along a branch and 1.0 ns
-in the local trees, 2.0 ns against the limit of 2.7 ns, with 0.6 ns of skew.
-cfg_clk gets a root delay that matches its insertion to core_clk's within
-0.3 ns, so that paths between the two need no hold padding. Each rx_clk tree
-stays inside its lane's part of the strip, within 1.5 ns of insertion and
-0.5 ns of skew.
+middle of the center band, then on branches that halve the core width at
+each level down to 16 columns, each with a north and a south tap. The trunk
+and branches are buf_16 stages at most 1,400 um apart, and the tree builder
+makes the local trees below the taps. The limits are 2.7 ns of insertion
+and 0.6 ns of skew at the slow corner. cfg_clk gets a root delay that
+matches its insertion to core_clk's within 0.3 ns, so that paths between
+the two need no hold padding. Each rx_clk tree stays inside its lane's part
+of the strip, within 1.5 ns of insertion and 0.5 ns of skew.
+
+The stages of one core_clk path of run full3 are given below, at the slow
+corner with sign-off's extraction and late derate. The plan's budget of
+2.0 ns (0.5 ns to the middle, 0.5 ns along a branch, 1.0 ns in the local
+trees) assumed a 3.5 mm core. On the 4.0 mm core the trunk and branches
+alone take 1.7 ns, so the latest registers (2.786 ns, on the core_clk side
+of lane 3) are over the limit.
+
+.. table:: Core clock insertion by segment, run full3
+
+   ============================== ======== ============
+   Segment                        Stages   Delay (ns)
+   ============================== ======== ============
+   pin and trunk to the middle    3        0.814
+   branches to the column         4        0.875
+   tap with its balancing pad     2        0.278
+   local tree                     4        0.714
+   total to the register                   2.681
+   ============================== ======== ============
 
 12 Floorplan
 ============

@@ -23,9 +23,8 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 # A buf_16 stage costs about 0.2 ns at the slow corner, most of it the
 # cell's own delay. At 800 um the stages drove 140 to 240 fF and the
 # trunk and branches took nine of them (1.79 ns of the 2.89 ns core
-# insertion in run full1). At 1,400 um a stage drives about 300 fF,
-# where buf_16 still gives 0.1 ns slew at the typical corner, and seven
-# stages remain.
+# insertion in run full1). At 1,400 um seven stages remain, but the
+# longest drive up to 470 fF, and they took 1.69 ns in run full3.
 set ::clock_trunk_cell   sg13g2_buf_16
 set ::clock_sram_cell    sg13g2_buf_8
 set ::clock_stage_length 1400.0

@@ -24,11 +24,14 @@ design area including macros, and cells are placed instances without fill.
    full1  9766cc9 routing             sign-off   -3.501   -542.4    -0.080   0        0     3.263       118,834
    grt2   66c9954, CI placement       global rt  -0.032   -0.097    +0.040   0        n/a   3.266       118,567
    full2  grt2 database routed        sign-off   -1.801   -53.22    -0.031   0        0     3.267       118,654
+   full3  23a4b85, fences rx side     placement  -1.327   -102.5    -0.256   n/a      n/a   3.111       n/a
+   full3  23a4b85                     global rt  -0.005   -0.010    +0.069   0        n/a   3.305       120,734
+   full3  23a4b85                     sign-off   -1.155   -45.33    +0.059   0        0     3.306       120,803
    ====== =========================== ========== ======== ========= ======== ======== ===== =========== =========
 
 Sign-off rows give the worst setup and hold slack of any mode at any
 corner from the sign-off run and its total negative slack of that mode
-(records ``route1.rst``, ``full1.rst`` and ``full2.rst``). The grt2 row holds the
+(records ``route1.rst``, ``full1.rst``, ``full2.rst`` and ``full3.rst``). The grt2 row holds the
 flow's own metrics at the end of global routing (``grt2.rst``). Overflow is that of global
 routing, DRC the sign-off drc group.
 

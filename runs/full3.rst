@@ -1,0 +1,134 @@
+.. ======================================================================
+.. full3.rst  lane fences, trunk stages and repair margins, signed off
+.. ======================================================================
+
+==================================================
+Run full3, the closure fixes of full1 and full2
+==================================================
+
+1 Run
+=====
+
+Run full3 is the flow of commit 23a4b85 from synthesis to GDS, with
+sign-off, the own checks and the hand-off views of f981400: lane fences
+that hold only the rx_clk side of each lane buffer, clock trunk stages of
+1,400 um, a buffer of its own for a register hung on an upper clock
+stage, hold repaired to 0.15 ns, more Metal3 and Metal5 capacity and a
+30% slew and 20% capacitance margin for the repair after global routing,
+and the shift SDC that holds the resets high. The SRAM read data fix of
+543c399 came after this run's placement and is not in it. Placement,
+tree and global routing ran at 4 threads, detailed routing and the
+finish at 8.
+
+The first global route overflowed by 108 (Metal3 27, Metal5 79) at the
+east and west edges of the lane fences, up to 200 um from the south edge,
+and stopped with GRT-0116. The capacity change of 23a4b85 was written
+from that congestion report, and the second global route had no
+overflow.
+
+.. table:: Flow figures of run full3 at the slow corner, flow parasitics
+
+   =============================== ============ ============
+   Step                            full3        grt2 / full2
+   =============================== ============ ============
+   Placement WNS (ns), ideal       -1.327       -1.22
+   After the tree and repair (ns)  -0.088       -0.159
+   Hold buffers after the tree     1,490        246
+   After global routing (ns)       -0.005       -0.032
+   Hold after global routing (ns)  +0.069       +0.040
+   Slew pins after global routing  56           39
+   Global route overflow           0            0
+   Detailed route violations       39,460 to 0  35,904 to 0
+   Standard cells                  120,734      118,567
+   =============================== ============ ============
+
+At placement no endpoint of u_deskew or of the lane buffers failed any
+more. The 193 failing endpoints were in u_buffer_manager (charge logic
+from the forward extractor's admission queue), 7 in u_crossbar, 4 in
+u_bb_segmenter and 3 in u_fwd_extractor. In full1 the lane read side and
+the deskew had failed, on paths that crossed from one fenced lane to
+another (``u_lane0.rd_word`` at x = 800 um to ``u_lane2.read_gray`` at
+x = 2,696 um).
+
+2 Sign-off
+==========
+
+The first verdict was ``SIGNOFF FAIL``, because the crossing entry for
+the raw resets in shift matched nothing once the shift SDC held them
+constant. With that entry removed (4868a27), ``signoff run --only
+crossings`` on the same database passed, 5 of 5. Every other group but
+slack, electrical and clocks passed: drc, lvs, ir (0.136%), routing,
+antenna, equiv, gatesim, bench, coverage, mutants, sdc and the goals,
+the outline among them.
+
+.. table:: Sign-off misses of full3 against full2
+
+   =================================== ================== ===================
+   Figure                              full2              full3
+   =================================== ================== ===================
+   func setup, slow (ns)               -1.801             -1.155
+   func setup endpoints over           170                167
+   func hold, slow (ns)                -0.031             met
+   shift setup, slow (ns)              -0.018             met
+   Slew pins over 1 ns, slow           629 (1.98 ns)      686 (2.26 ns)
+   Capacitance pins over, slow         5 (95.9 fF)        5 (352 fF, 98.6 fF)
+   Clock slew over 150 ps, typ         3 (390 ps)         1 (174 ps)
+   core_clk mean arrival, slow (ns)    2.578              2.413
+   =================================== ================== ===================
+
+::
+
+   fail setup/func/slow_1p08V_125C: -1.1554 ns (at least 0),
+        u_lane0.read_binary[0]$_DFFE_PN0P_/Q to u_lane0.rd_word[13]$_DFFE_PN0P_/D;
+        167 of 30151 endpoints miss, by 45.33 ns in all
+   fail slew/func/slow_1p08V_125C: 686 pins over; worst place55818/A 2.256 ns
+   fail capacitance/func/slow_1p08V_125C: 5 pins over; worst place55820/X 352.3 fF
+        (at most 300), u_crossbar.g_bank[0].bank.macro/A_DOUT[4] 98.58 fF (at most 64)
+   fail slew/func/typ_1p20V_25C: 173.95 ps (at most 150),
+        u_lane3.u_overflow_sync.q$_DFF_PN0_/CLK; 1 of 14686 pins over
+
+3 Diagnosis
+===========
+
+Hold and shift are closed. The remaining setup, slew and capacitance
+misses sit on nets between the lane fences and the rest of the core: the
+data inputs of the lane entries (each lane word bit drives 32 entry
+flip-flops inside the fence), the lane clock gate enables, the read
+select of each lane's read multiplexer, and the SRAM pins near the south
+row. The fences are exclusive, so only the registers and clock gates of
+a lane may sit inside. The lane's gates and every repair buffer on those
+nets are placed outside, in columns along the fence edges, which the
+unit picture shows as grey strips at x = 820, 1,800 and 3,200 um. The
+repair after global routing aimed 30% under the slew limit, yet the
+routed and extracted nets came out up to 2.26 ns: the wires run along
+and across the fence edges on weak buffers (buf_1 stages with 80 to
+170 fF on the worst path). The worst setup path is that read select
+(``u_lane0.read_binary`` through five buf_1 stages, 0.5 to 1.06 ns
+slews). The fence edges also held all the global-route overflow of the
+first attempt.
+
+The fix is in the placement of the lane strip, not in later repair:
+either the fences take the lane's own gates (every cell whose nets reach
+only rx_clk side cells of one lane) so that its fanout and gates sit
+inside, or the region is made non-exclusive. Neither was tried in this
+run.
+
+The SRAM read data capacitance misses are the ones that 543c399 removes
+at placement. This run's placement predates it, and the floorplan check
+of 543c399 reports it on this database (58 DOUT nets over 80 um, worst
+355.6 um).
+
+4 Clock trees
+=============
+
+The core_clk mean arrival at the slow corner fell from 2.578 ns (full2)
+to 2.413 ns with seven trunk and branch stages in place of nine. The own
+clock report on this database, with sign-off's corner extractions, is in
+the final checks summary below.
+
+5 Own checks
+============
+
+The final checks ran after the sign-off run on the same database and
+read sign-off's corner extractions. The floorplan check fails on the
+SRAM read data item described above, as it should on this placement.
