@@ -12,76 +12,94 @@ the radio and 64-bit to the backbone transmitter. It is one flat block,
 level `rse`, in IHP SG13G2 at 120 MHz, with AXI4-Lite registers and
 counters on a 60 MHz synchronous clock.
 
-![Routed layout of run full1](runs/images/full1_final.png)
+![Routed layout of run full3](runs/images/full3_final.png)
 
 The design is **not signed off**. It has been taken from RTL to GDS and
-through the whole sign-off run once (run full1, record
-`runs/full1.rst`): DRC, LVS, IR drop, routing, antenna, equivalence,
-gate simulation, crossings and the function checks pass, while slack,
-electrical rules and one clock slew miss (section "Status").
+through the whole sign-off run three times; the latest is run full3
+(record `runs/full3.rst`). DRC, LVS, IR drop, routing, antenna,
+equivalence, gate simulation, crossings, the function checks and the
+outline goal pass, hold and shift timing are met, and functional setup,
+electrical rules, one clock slew and the clock insertion limits still
+miss (section "Status").
 
 ## Targets and measured results
 
 The table sets each target of the specification against the latest
-measurement. Sign-off figures come from run full1: the flow of commit
-b96fd0d to the clock tree, routing with the tree-rule removal of
-9766cc9, sign-off and own checks with the configuration of ea81ef8
-(`runs/full1.rst`). Bench, coverage and mutant figures come from that
-run's sign-off and agree with the CI run of commit 66c9954 on a clean
-clone with an empty HOME (passed in 36 minutes); the RTL is that of
-5dfe30d throughout.
+measurement. Layout figures come from run full3: the flow of commit
+23a4b85 from synthesis to GDS, with the sign-off configuration, own
+checks and views of f981400 and the crossing entry fix of 4868a27
+(`runs/full3.rst`). Bench, coverage and mutant figures come from that
+sign-off run and from the CI rehearsal of f981400 on a clean clone with an
+empty HOME (passed in 18 minutes with the flow at 4 threads). The RTL is
+that of 5dfe30d throughout.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Forward ingress, 32-byte packets at full rate | 100% | 100% | bench workload | met |
-| Return ingress, 32-byte packets at full rate | 100% | 100% | bench workload | met |
-| Return latency, one-cell packet, idle path | at most 12 cycles | 11 cycles | bench latency | met |
-| Every packet out of full-rate bursts from an empty pool | all | all | bench burst | met |
-| Lane offsets +/-200 ppm mixed, skew up to 8 words, 50,000 cycles | no overflow or underflow | none, worst lead 9 words | `make lanes-long`, full1 | met |
-| Mutants caught, all modules / control | 85% / 70% | 27 of 30 / 19 of 20 | signoff mutants, full1 | met, 4 survivors |
-| Line and branch coverage, all runs | 90% | 99.41% / 97.77%, no exclusions | signoff coverage, full1, in CI | met |
-| Setup and hold, every mode and corner | 0 ns or better | func setup -3.388, shift setup -3.501, func hold -0.080 ns (slow); typ and fast met | signoff slack, full1 | missed |
-| Electrical rules (slew 1 ns, fanout 8, pin loads, port buffers) | none over | 881 slew pins (4.74 ns), 6 SRAM output loads, 4 scan ports | signoff electrical, full1 | missed |
-| Clock slew at registers | 150 ps | 179 ps at one register, typ | signoff clocks, full1 | missed |
-| Core skew and insertion | 0.6 / 2.7 ns | 0.490 / 2.891 ns at slow (route1: 0.368 / 2.626 ns) | `make clock-report`, full1 | insertion missed |
-| Lane skew and insertion | 0.5 / 1.5 ns | worst 0.301 / 1.410 ns at slow | `make clock-report`, full1 | met |
-| cfg_clk insertion against core_clk | within 0.3 ns | -0.167 ns at slow | `make clock-report`, full1 | met |
-| Gray pointer skew at the first synchronizer, crossing path | under 2.0 ns, one period | worst 0.427 ns, longest path 0.809 ns, slow | `make gray-skew`, full1 | met |
-| Static IR drop per rail | 2.5% | 0.13% | signoff ir, full1 | met |
-| DRC, LVS | clean | clean | signoff drc, lvs, full1 | met |
-| Nothing on TopMetal2 | no shape | none; TM2.bR met by construction | `make topmetal2-check`, full1 | met |
-| Control outputs known after reset | no X | 11 outputs known | `make fourstate` | met |
-| Placed cells | about 32,000 | 113,614 standard cells (84,407 logic cells) | full1 placement | missed |
-| Outline | about 3:1, 53% starting utilization | 4018 x 1342 um core, 57.4% with macros, rows 45.8% full | `make utilization`, full1 | met |
-| Scan chains | twelve, one clock each | 12 stitched, core chains 1,731 to 1,732 flops; shift passes | `make scan-shift`, full1 | met |
+| Forward ingress, 32-byte packets at full rate | 100% | 100% | bench workload, full3 | met |
+| Return ingress, 32-byte packets at full rate | 100% | 100% | bench workload, full3 | met |
+| Return latency, one-cell packet, idle path | at most 12 cycles | 11 cycles | bench latency, full3 | met |
+| Every packet out of full-rate bursts from an empty pool | all | all | bench burst, full3 | met |
+| Lane offsets +/-200 ppm mixed, skew up to 8 words, 50,000 cycles | no overflow or underflow | none, worst lead 9 words | `make lanes-long`, full3 | met |
+| Mutants caught, all modules / control | 85% / 70% | 28 of 30 / 19 of 20 | signoff mutants, CI of f981400 | met; 3 survivors proved unreachable by SBY |
+| Line and branch coverage, all runs | 90% | 99.41% / 97.77%, no exclusions | signoff coverage, full3 | met |
+| Setup and hold, every mode and corner | 0 ns or better | func setup -1.155 ns (slow, 167 endpoints); hold and shift met; typ and fast met | signoff slack, full3 | missed |
+| Electrical rules (slew 1 ns, fanout 8, pin loads) | none over | 686 slew pins (2.26 ns), 5 capacitance pins | signoff electrical, full3 | missed |
+| Clock slew at registers | 150 ps | 174 ps at one register, typ | signoff clocks, full3 | missed |
+| Core skew and insertion | 0.6 / 2.7 ns | 0.468 / 2.786 ns at slow | `make clock-report`, full3 | insertion missed |
+| Lane skew and insertion | 0.5 / 1.5 ns | worst 0.736 / 1.891 ns at slow (rx_clk1); rx_clk2 0.250 / 1.352 | `make clock-report`, full3 | missed on 3 lanes |
+| cfg_clk insertion against core_clk | within 0.3 ns | -0.161 ns at slow | `make clock-report`, full3 | met |
+| Gray pointer skew at the first synchronizer, crossing path | under 2.0 ns, one period | worst 0.791 ns, longest path 1.257 ns, slow | `make gray-skew`, full3 | met |
+| Static IR drop per rail | 2.5% | 0.136% | signoff ir, full3 | met |
+| DRC, LVS | clean | clean | signoff drc, lvs, full3 | met |
+| Nothing on TopMetal2 | no shape | none; TM2.bR met by construction | `make topmetal2-check`, full3 | met |
+| Control outputs known after reset | no X | 11 control and 7 qualified outputs known | `make fourstate`, full3 | met |
+| Outline | at most 5,565,000 um2 | 5,509,847 um2 (4037.8 x 1364.6 um die) | signoff goals, full3 | met |
+| Placed cells | about 32,000 | 120,803 standard cells (84,407 logic cells) | full3 | missed |
+| Utilization | 53% starting, rows at most 60% | rows 46.2% full | `make utilization`, full3 | met |
+| SRAM read data nets | within 80 um, one load | 58 over, worst 355.6 um (placement before 543c399) | `make floorplan-check`, full3 | missed |
+| Scan chains | twelve, one clock each | 12 stitched; shift passes | `make scan-shift`, full3 | met |
 
 The level is `rse`, one flat block, so its sign-off timing is flat
 timing: every path is timed on the whole routed layout, macros by their
-Liberty views.
+Liberty views. The own clock and Gray reports read sign-off's own corner
+extraction, one STA session a corner, and print the file that they read.
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs, in order:
-`signoff run signoff/rse.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement (`make place`), the floorplan check and its
-bad input, `signoff run --early` on the placed database, and the own
-checks that need no routing, each with its failing input: `make
-fourstate fourstate-bad`, `make utilization utilization-bad
-topmetal2-check-bad`, `make gray-skew gray-skew-bad` on the placed
-database and `make scan-shift scan-shift-bad`.
+CI runs `bash .ci/run`, which checks every tool that CI uses and calls
+`make ci`. That runs `signoff run signoff/rse.toml --only
+lock,design,bench,coverage,mutants`, the four-state check, the
+utilization and TopMetal2 failing inputs and the mutant proofs (`make
+formal formal-bad`) in the background, while the flow runs through global
+placement (`make gp`, 8 threads). On the global-placement database it
+then runs the floorplan check and its bad input, `signoff run --early`,
+and the scan shift simulation with its failing input. Any failure fails
+CI.
 
 `make signoff` builds every stage from synthesis to GDS (`make finish`),
 runs `signoff run signoff/rse.toml --record` (every group, both modes,
-slow, typical and fast corners), and then `make final-checks`: the scan
-shift simulation, the clock skew and insertion report, the Gray pointer
-skew report, the 50,000-cycle lane run, the four-state reset check,
-utilization and the TopMetal2 check, each with its failing input, with
-a log of each in `build/final_checks/`. A full run takes about 2.5 hours
-at 8 threads.
+slow, typical and fast corners), then `make final-checks`: the floorplan
+check on the legal placement, the scan shift simulation, the clock skew
+and insertion report, the Gray pointer skew report, the 50,000-cycle lane
+run, the four-state reset check, utilization and the TopMetal2 check,
+each with its failing input and a log in `build/final_checks/`. Last it
+builds the hand-off views (`make views views-check-bad`, below). A full
+run takes about 2.5 to 3 hours at 8 threads.
 
-Other targets: `make model` (Murphi models, outside CI), `make cts`,
-`make grt`, `make route`, `make place-triage` (failing endpoints by
-unit), `make power-sources` (IR feed points for the current floorplan).
+`make views` writes into `build/views/`, from the final database: the GDS
+with the SRAM layouts, the logic netlist and the netlist with supplies and
+physical cells, the abstract LEF (pins, TopMetal1 supply pins,
+obstructions, TopMetal2 left free), Liberty models of `func` at the slow,
+typical and fast corners (one OpenROAD session each), SPEF at the three
+corners with sign-off's rules and scaling, and the SDC of both modes. Each
+view is read back once by the tool that consumes it, and the slow model's
+port timing is compared with flat timing (`build/views/port_timing.txt`).
+
+Other targets: `make eco` (timing ECO on the routed database, see
+"Status"), `make formal`, `make model` (Murphi models, outside CI), `make
+cts`, `make grt`, `make route`, `make place-triage` (failing endpoints by
+unit), `make power-sources` (IR feed points for the current floorplan),
+`make flow-images`.
 
 ## Tools
 
@@ -91,6 +109,7 @@ unit), `make power-sources` (IR feed points for the current floorplan).
 | OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`) | synthesis, floorplan, placement, clock tree, routing, GDS |
 | Verilator 5 | RTL simulation of the testbench and the unit benches, scan shift simulation |
 | Icarus Verilog 13 | four-state reset check (`make fourstate`) |
+| SymbiYosys with Yosys's ABC (`pdr`) | proofs that three mutants differ only in unreachable states (`make formal`) |
 | KLayout | layout pictures, TopMetal2 check |
 | Python 3 | reference model, vector generator, floorplan generator, checks |
 | rumur (Debian package) | Murphi models, `make model` only |
@@ -120,45 +139,70 @@ Closed:
   interfaces (`doc/`), with the Murphi models (`make model`).
 - The full RTL at the plan's sizes, with `NUM_CTX` = 4, passing every run
   of its self-checking testbench, the mutant bars and coverage (in CI).
-  RTL freeze is declared at the RTL of commit 5dfe30d (`runs/runs.rst`);
-  later RTL changes need a reason from a report, a review or a failing
-  test.
+  RTL freeze is declared at the RTL of commit 5dfe30d (`runs/runs.rst`).
+  The crossbar mutant that survived is caught by the skid run; the other
+  three are shown unreachable by two SBY proofs (testbench notes, section 6), which CI runs with their failing inputs.
 - Floorplan, grid, lane fences, scan, the core clock trunk and branches,
-  routing with antenna repair, fill cells without decaps, and GDS, run in
-  full once (run full1). DRC, LVS, IR drop, routing, equivalence and
-  gate simulation pass on it.
-- Own checks for what sign-off does not measure, each seen to fail on
-  its bad input: scan shift, clock skew and insertion, Gray pointer skew,
-  the 50,000-cycle lane run, four-state reset, utilization, TopMetal2.
+  routing with antenna repair, fill cells without decaps and GDS, run in
+  full three times (full1, full2, full3). DRC, LVS, IR drop, routing,
+  antenna, equivalence, gate simulation and crossings pass on full3.
+- Hold at every corner (flow repairs to 0.15 ns) and shift timing (the
+  tester holds the resets high while the chains shift, specification
+  section 2.3) are met in full3.
+- Own checks for what sign-off does not measure, each seen to fail on its
+  bad input: floorplan (with the SRAM read data reach), scan shift, clock
+  skew and insertion, Gray pointer skew, the 50,000-cycle lane run,
+  four-state reset, utilization, TopMetal2, the mutant proofs, and the
+  hand-off views.
+- CI runs the flow through global placement only, with the function
+  checks beside it (18 minutes in the rehearsal of f981400).
 
-Open, with the reason (each sign-off miss stands in `signoff/pending`):
+Open, with the reason (each miss stands in `signoff/pending`):
 
-- Timing and electrical rules of run full1: the flow's SDC held
-  test_mode at 0, so the reset nets behind the test_mode bypass muxes
-  were never buffered (4.74 ns slew) and the slow-corner paths through
-  them miss by up to 3.5 ns. The fix (test_mode free in the flow,
-  commit aa9cf9e) and the scan port buffers (9766cc9, 4031f4c) pass CI
-  through placement and were taken to global routing in run grt2
-  (`runs/grt2.rst`): setup -0.032 ns and 39 slew pins (worst 0.25 ns
-  over) against -0.214 ns and 82 pins (1.43 ns over) in full1 at the same
-  step. They have not been detail-routed or signed off yet. Core-side paths
-  between the fenced lanes, six SRAM output loads, one func hold path
-  (-0.080 ns) and one clock slew (179 ps against 150 ps) are open with
-  no fix yet.
-- core_clk insertion reads 2.891 ns at the slow corner in full1 against
-  2.7 ns (mean 2.552 ns), on the latest local trees; route1 without lane
-  fences read 2.626 ns.
-- The own clock and Gray reports read the flow's single nominal
-  extraction at every corner, not sign-off's corner extractions.
-- Size: about 84,000 logic cells at 4 contexts against the plan's
-  32,000 (`runs/trial1_place.rst`), so the core is 4.02 x 1.34 mm. The
-  sign-off bar on logic cells is 96,000 and passes; about 8,900 tie
-  cells serve storage flip-flops without reset.
-- Four surviving mutants that the bench cannot reach from the ports
-  (`tb/README.rst`, section 6).
+- Functional setup (-1.155 ns at the slow corner), 686 slew pins and five
+  capacitance pins of run full3. They sit on nets between the lane fences
+  and the core: lane word bits into the 32 entries, lane clock gate
+  enables, each lane's read select and SRAM pins near the south row. The
+  fences are exclusive and hold only a lane's registers and clock gates,
+  so every gate and repair buffer of those nets is placed outside, in
+  columns along the fence edges (`runs/images/full3_units.png`). The fix
+  (fences that take the lane's own gates, or a non-exclusive region) has
+  not been run.
+- core_clk insertion 2.786 ns against 2.7 ns at the slow corner (full1
+  3.003 ns, full3 after the fence and trunk changes). The trunk and
+  branches take 1.7 ns on the 4.0 mm core (specification section 11.4).
+- rx_clk0, rx_clk1 and rx_clk3 insertion up to 1.891 ns and skew up to
+  0.736 ns against 1.5 and 0.5 ns in full3, where a lane clock gate inside
+  its fence drives a tree root that the exclusive fence keeps outside.
+- One clock slew of 174 ps against 150 ps at a register (typical corner).
+- The SRAM read data fix (543c399: buffers bypassed, read registers moved
+  beside their pins, DOUT nets held) passed the floorplan check at
+  placement in a trial but came after full3's placement, so full3 still
+  has 58 long DOUT nets.
+- The ECO stage (`make eco`) repairs on corner parasitics equal to
+  sign-off's with the clock network held, legalizes only new and resized
+  cells and routes incrementally. On the full1 database its detailed
+  routing did not converge in 50 minutes, so it is not yet a stage of
+  `make signoff`; a trial on the full3 database is recorded in
+  `runs/full3.rst` when it has finished.
+- Release 1.0 has not been started: it needs a `make signoff` from a clean
+  checkout of the release commit, which comes after the fixes above.
+- Size: about 84,000 logic cells at 4 contexts against the plan's 32,000
+  (`runs/trial1_place.rst`), so the core is 4.02 x 1.34 mm. The sign-off
+  bar on logic cells is 96,000 and passes; about 8,900 tie cells serve
+  storage flip-flops without reset.
+- A probe outside the repository (7-byte forward packets at full rate)
+  made the bench's drop count disagree with the missing packets (3,033
+  against 2,521). Whether the bench's rule, the model or the design is
+  wrong was not investigated.
 - The segmenters' output words and flags are unknown after reset while
   their valid is low, as the interface allows.
+- The hand-off views were built and read back on the full1 database
+  (`make views`, 13.5 minutes); on full3 they are built by the run
+  recorded in `runs/full3.rst`. The Liberty model holds no derates and
+  one clock-to-output value for both edges, so its earliest outputs are up
+  to 0.19 ns optimistic for chip-side hold (integration notes, section 10).
 
-The figures above come from run full1 and route1; the landing commit
-changes the flow after full1's placement only as listed in
-`runs/full1.rst`.
+The figures above come from run full3; its flow is that of commit
+23a4b85, and the later commits change records, documents, the sign-off
+crossing entry, the SRAM read data placement and comments only.
