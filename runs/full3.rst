@@ -121,14 +121,56 @@ of 543c399 reports it on this database (58 DOUT nets over 80 um, worst
 4 Clock trees
 =============
 
-The core_clk mean arrival at the slow corner fell from 2.578 ns (full2)
-to 2.413 ns with seven trunk and branch stages in place of nine. The own
-clock report on this database, with sign-off's corner extractions, is in
-the final checks summary below.
+The own clock report read sign-off's corner extractions. The core_clk
+mean arrival at the slow corner fell from 2.645 ns (full1, same
+extraction) to 2.534 ns, and the latest register from 3.003 ns to 2.786
+ns, still over 2.7 ns. Seven trunk and branch stages in place of nine took
+1.69 ns against 1.79 ns, since the longer stages drive up to 470 fF, so
+most of the gain came from the core_clk side of the lanes leaving the
+fences. Three lane trees now miss: a lane clock gate inside its fence
+drives the root of its tree, which the exclusive fence keeps outside
+(``u_lane1.entry[20].u_gate``, slgcp_1 into 124 fF, 0.59 ns).
 
-5 Own checks
-============
+.. table:: Clock trees of full3, func mode, slow corner, sign-off's extraction
 
-The final checks ran after the sign-off run on the same database and
-read sign-off's corner extractions. The floorplan check fails on the
-SRAM read data item described above, as it should on this placement.
+   ============== ======= ======= ======= ======= ============ ========
+   Clock          min     mean    max     skew    limit        result
+   ============== ======= ======= ======= ======= ============ ========
+   core_clk       2.318   2.534   2.786   0.468   0.6 / 2.7    miss
+   rx_clk0        1.091   1.280   1.764   0.674   0.5 / 1.5    miss
+   rx_clk1        1.155   1.329   1.891   0.736   0.5 / 1.5    miss
+   rx_clk2        1.101   1.232   1.352   0.250   0.5 / 1.5    ok
+   rx_clk3        0.990   1.204   1.599   0.609   0.5 / 1.5    miss
+   cfg - core     -0.161                          +/- 0.3      ok
+   ============== ======= ======= ======= ======= ============ ========
+
+At the typical and fast corners every clock figure is met (core_clk
+1.839 and 1.292 ns).
+
+5 Own checks and views
+======================
+
+The final checks ran after the sign-off run on the same database and read
+sign-off's corner extractions. Each failing input failed as required.
+
+.. table:: Own checks of full3
+
+   ======================= ======== ===============================================
+   Check                   Result   Figure
+   ======================= ======== ===============================================
+   floorplan-check         miss     58 SRAM read data nets over 80 um (355.6 um)
+   scan-shift              pass     12 chains flushed
+   clock-report            miss     table above
+   gray-skew               pass     worst skew 0.791 ns, longest path 1.257 ns
+   lanes-long              pass     worst lead 9 words, no overflow
+   fourstate               pass     11 control and 7 qualified outputs known
+   utilization             pass     rows 46.2% full
+   topmetal2-check         pass     no TopMetal2 shape
+   ======================= ======== ===============================================
+
+``make views views-check-bad`` then built every hand-off view from this
+database and read each back without an error. The slow Liberty model
+matched flat timing without derates within 0.024 ns on all 646 port arcs
+(scan outputs worst). With the SDC's 5% derates, flat timing is up to
+0.276 ns worse for setup at ``bb_ready`` and 0.168 ns earlier for the
+earliest clock to output, which the chip must cover with its own derates.
