@@ -174,3 +174,26 @@ matched flat timing without derates within 0.024 ns on all 646 port arcs
 (scan outputs worst). With the SDC's 5% derates, flat timing is up to
 0.276 ns worse for setup at ``bb_ready`` and 0.168 ns earlier for the
 earliest clock to output, which the chip must cover with its own derates.
+
+6 ECO trial
+===========
+
+``make eco`` (the committed stage, 6 threads) ran on a copy of the full3
+database. It read the flow's extraction with the capacitance scaled by
+1.12 and 0.88, which equals sign-off's corner files, and its figures
+before the ECO matched sign-off's: func setup -1.155 ns, 686 slew pins,
+5 capacitance pins. With the clock network held, repair_design fixed 194
+slew, 9 fanout and 4 capacitance violations (142 cells resized, 53
+buffers), and the setup repair brought the resizer's own worst slack to
++0.054 ns with 42 more cells resized. No hold repair was needed. 624 nets
+lost their wires and were routed again.
+
+Detailed routing converged this time, from 8,818 violations to 0 in
+about 35 minutes, against 13,599 to 2,989 in 50 minutes on the full1
+database, where the ECO had moved 301 cells. The antenna check then found
+42 violations, and the reroute after their repair stood at 80 violations
+for several iterations when this record was written, so the ECO produced
+no final database in this session, and sign-off did not run on it. The
+estimate behind the repair is the one that put 56 slew pins at global
+routing where sign-off found 686, so the ECO's figures are not sign-off
+figures.
