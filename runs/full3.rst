@@ -9,13 +9,13 @@ Run full3, the closure fixes of full1 and full2
 1 Run
 =====
 
-Run full3 is the flow of commit 23a4b85 from synthesis to GDS, with
-sign-off, the own checks and the hand-off views of f981400: lane fences
-that hold only the rx_clk side of each lane buffer, clock trunk stages of
-1,400 um, a buffer of its own for a register hung on an upper clock
-stage, hold repaired to 0.15 ns, more Metal3 and Metal5 capacity and a
-30% slew and 20% capacitance margin for the repair after global routing,
-and the shift SDC that holds the resets high. The SRAM read data fix of
+Run full3 is the flow of commit 23a4b85 from synthesis to GDS, with the
+sign-off configuration, own checks and hand-off views of f981400. Against
+full2 its flow has lane fences that hold only the rx_clk side of each lane
+buffer, clock trunk stages of 1,400 um, a buffer of its own for a register
+hung on an upper clock stage, hold repaired to 0.15 ns, more Metal3 and
+Metal5 capacity and a 30% slew and 20% capacitance margin for the repair
+after global routing, and the shift SDC holds the resets high. The SRAM read data fix of
 543c399 came after this run's placement and is not in it. Placement,
 tree and global routing ran at 4 threads, detailed routing and the
 finish at 8.
