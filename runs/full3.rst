@@ -191,9 +191,34 @@ lost their wires and were routed again.
 Detailed routing converged this time, from 8,818 violations to 0 in
 about 35 minutes, against 13,599 to 2,989 in 50 minutes on the full1
 database, where the ECO had moved 301 cells. The antenna check then found
-42 violations, and the reroute after their repair stood at 80 violations
-for several iterations when this record was written, so the ECO produced
-no final database in this session, and sign-off did not run on it. The
-estimate behind the repair is the one that put 56 slew pins at global
-routing where sign-off found 686, so the ECO's figures are not sign-off
-figures.
+42 violations on 42 nets, one repair round and its reroute (80 violations
+for several iterations, then 0) cleared them, and the stage wrote its
+database, GDS and report in 102 minutes.
+
+The routed ECO database is worse, by the stage's own figures on its new
+extraction (same scaling):
+
+.. table:: ECO trial on full3, flow STA on corner parasitics equal to sign-off's
+
+   ============================ ============ ============
+   Figure, func mode            before       after
+   ============================ ============ ============
+   setup slow (ns)              -1.155       -6.949
+   setup endpoints over, slow   167          72
+   setup typ (ns)               +1.586       -0.413
+   hold fast (ns)               +0.059       +0.059
+   slew pins over 1 ns, slow    686          219
+   worst slew, slow (ns)        2.256        3.377
+   capacitance pins over, slow  5            2
+   ============================ ============ ============
+
+Two thirds of the slew pins and most failing endpoints are gone, but a few
+rerouted nets came out far worse than the repair estimated (``_223476_/Y``
+into ``_223478_/C`` at 3.37 ns, a lane clock gate enable at 2.31 ns), and
+their paths set the worst slack. The repair times the nets that it changes
+with wire load models once their extraction is dropped (EST-0027), which
+is the weakness to fix before the stage joins ``make signoff``: repair on
+global-route parasitics of the changed nets, or a second round on the
+ECO's own extraction. The SRAM A_DOUT loads (99 fF) were not repaired by
+the stage at all. The sign-off run on the ECO database was started but
+its result is not part of this record.

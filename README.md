@@ -183,10 +183,12 @@ Open, with the reason (each miss stands in `signoff/pending`):
   sign-off's with the clock network held, legalizes only new and resized
   cells and routes incrementally. On the full1 database its detailed
   routing did not converge in 50 minutes, so it is not yet a stage of
-  `make signoff`. On the full3 database its first detailed route
-  converged (8,818 violations to 0), but the reroute after antenna repair
-  stood at 80 violations when this landing was made, so no ECO database
-  has been signed off (`runs/full3.rst`, section 6).
+  `make signoff`. On the full3 database it routed clean (8,818 violations
+  to 0, one antenna round) in 102 minutes and cut the slew pins from 686
+  to 219, but a few rerouted nets came out far worse than its estimate,
+  and func setup fell from -1.155 to -6.949 ns by its own figures
+  (`runs/full3.rst`, section 6). It times the nets that it changes with
+  wire load models, which must change first.
 - Release 1.0 has not been started: it needs a `make signoff` from a clean
   checkout of the release commit, which comes after the fixes above.
 - Size: about 84,000 logic cells at 4 contexts against the plan's 32,000
