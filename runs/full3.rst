@@ -220,5 +220,15 @@ with wire load models once their extraction is dropped (EST-0027), which
 is the weakness to fix before the stage joins ``make signoff``: repair on
 global-route parasitics of the changed nets, or a second round on the
 ECO's own extraction. The SRAM A_DOUT loads (99 fF) were not repaired by
-the stage at all. The sign-off run on the ECO database was started but
-its result is not part of this record.
+the stage at all. Sign-off's slack and electrical groups on the ECO database gave the same
+figures: func setup -6.9493 ns at the slow corner and -0.41327 ns at the
+typical one, from ``u_lane1.lane_k_q[1]`` to the enable of
+``u_lane1.entry[8].u_gate``, 72 endpoints over, and 219 slew pins. The ECO
+database was not adopted, and full3's base database stays the reference.
+
+A placement trial with the lane regions made INCLUSIVE in place of
+EXCLUSIVE (flow of this record's later commits, not landed) showed that
+global placement keeps every cell outside a group out of the fences
+either way: the same 239 tie cells and a few buffers sat inside lane 0's
+fence in both. The region type alone does not bring a lane's gates and
+buffers inside, so the fence rework has to put them in the groups.
