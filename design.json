@@ -51,7 +51,8 @@
       "+test=registers",
       "+test=burst",
       "+test=contention",
-      "+test=skid"
+      "+test=skid",
+      "+test=fwd7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,7 +21,7 @@ MAY_LOSE = 2          # delivered, or lost uncounted around a reset
 EXACT = 1             # counter difference equals the value
 AT_MOST = 2           # counter difference at most the value
 DELIVERED = 3         # counter difference equals the packets the bench saw delivered
-DROPPED = 4           # sum of pool, quota and alloc drops equals the packets not delivered
+DROPPED = 4           # pool, quota and alloc drops equal the packets not delivered plus the model's own
 ABSOLUTE = 5          # register reads exactly the value
 SAME_AS = 6           # register reads what it read at the checkpoint given as the value
 RANGE = 7             # register reads from value[31:16] to value[15:0]
@@ -354,9 +354,15 @@ def standard_checks(case, to_barrier, from_barrier, base, counters, scoreboard, 
         span = (low << 16) | high
         for name in ("pkts_in", "pkts_out", "frames_out"):
             modes[name] = (DELIVERED, span)
-        modes["drop_pool"] = (DROPPED, span)
-        modes["drop_quota"] = (DROPPED, span)
-        modes["drop_alloc"] = (DROPPED, span)
+
+        # The model's own drops (a second header in one word) have no packet
+        # in the index, so the bench adds them to the packets it found missing
+        known = counters["drop_pool"] + counters["drop_quota"] + counters["drop_alloc"]
+        assert high < 256 and known < 65536
+        dropped = (low << 24) | (high << 16) | known
+        modes["drop_pool"] = (DROPPED, dropped)
+        modes["drop_quota"] = (DROPPED, dropped)
+        modes["drop_alloc"] = (DROPPED, dropped)
     else:
         counters = dict(counters)
         counters["pkts_out"] = counters["pkts_in"]
@@ -1245,6 +1251,28 @@ def gen_skid():
 
 
 # ----------------------------------------------------------------------
+# fwd7: 7-byte forward packets at full rate
+# ----------------------------------------------------------------------
+
+def gen_fwd7():
+    case = Case("fwd7", 13)
+    case.lane_barrier()
+    case.radio_barrier()
+
+    # Lanes at full rate, return side idle
+    fwd_streams = [m.ChannelStream(vc, 8) for vc in range(4)]
+    fill_streams(case, fwd_streams, Feeder(case, [7], range(8), True), 100, lane_sink(case))
+    case.lane_barrier()
+    case.radio_barrier()
+
+    fwd, ret, fwd_phase, ret_phase, realign = run_model(case, flags_all(MAY_DROP), flags_all(0))
+    standard_checks(case, 1, 0, FWD, fwd_phase[1], True)
+    standard_checks(case, 1, 0, RET, dict.fromkeys(m.COUNTERS, 0), False)
+    case.check(1, 0, LANE_REALIGN, EXACT, realign[1])
+    write_case(case, fwd, ret)
+
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
@@ -1256,7 +1284,7 @@ def gen_lanes_long():
 def main():
     for generate in (gen_workload, gen_burst, gen_latency, gen_lanes, gen_errors,
                      gen_exhaustion, gen_registers, gen_resets, gen_contention, gen_skid,
-                     gen_lanes_long):
+                     gen_fwd7, gen_lanes_long):
         generate()
         print("wrote", generate.__name__[4:])
 

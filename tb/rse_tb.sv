@@ -1063,6 +1063,7 @@ module rse_tb;
     logic [31:0] delta;
     int direction;
     int undelivered;
+    logic [31:0] span;
     for (int side = 0; side < 2; side++)
       $display("checkpoint %0d %s: ok %0d crc %0d dup %0d bad %0d gap %0d in %0d pool %0d quota %0d alloc %0d length %0d out %0d",
                point, side ? "return" : "forward", snapshot[point][16 * side], snapshot[point][16 * side + 1],
@@ -1091,15 +1092,19 @@ module rse_tb;
           if (delta != span_count(direction, value, 1'b1))
             fail($sformatf("checkpoint %0d: %s counted %0d, the bench saw %0d packets delivered",
                            point, counter_name(id), delta, span_count(direction, value, 1'b1)));
+        // A second header in one word is dropped with no expected packet
+        // behind it, so the model's own count of such drops (value[15:0])
+        // adds to the packets missing from phases value[31:24] to value[23:16].
         DROPPED:
           if (id % 16 == 6) begin
             delta = 0;
             for (int drop = 6; drop <= 8; drop++)
               delta += snapshot[to_point][id - 6 + drop] - snapshot[from_point][id - 6 + drop];
-            undelivered = span_count(direction, value, 1'b0) - span_count(direction, value, 1'b1);
-            if (delta != undelivered)
-              fail($sformatf("checkpoint %0d: %s drops (pool, quota, alloc) total %0d, but %0d packets were not delivered",
-                             point, direction ? "return" : "forward", delta, undelivered));
+            span = {8'd0, value[31:24], 8'd0, value[23:16]};
+            undelivered = span_count(direction, span, 1'b0) - span_count(direction, span, 1'b1);
+            if (delta != undelivered + int'(value[15:0]))
+              fail($sformatf("checkpoint %0d: %s drops (pool, quota, alloc) total %0d, but %0d packets were not delivered and the model dropped %0d",
+                             point, direction ? "return" : "forward", delta, undelivered, value[15:0]));
           end
         ABSOLUTE:
           if (snapshot[to_point][id] != value)
@@ -2074,6 +2079,7 @@ module rse_tb;
       "registers":  run_registers();
       "contention": run_contention();
       "skid":       run_contention();
+      "fwd7":       run_contention();
       "resets":     run_resets();
       default:      fail({"unknown run ", test_name});
     endcase
