@@ -24,7 +24,9 @@ export RSE_SDC = $(SDC_FILE)
 
 export WORK_HOME = $(RSE_BUILD)
 
-export NUM_CORES = 8
+# One thread count for every stage and the ECO stage, since results
+# repeat exactly only at a fixed count
+export NUM_CORES = 12
 
 # ----------------------------------------------------------------------
 # Libraries and corners
@@ -130,8 +132,10 @@ export ENABLE_DPO            = 0
 export PRE_DETAIL_PLACE_TCL  = $(RSE_ROOT)/flow/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RSE_ROOT)/flow/post_place.tcl
 
-# SRAM interface flops move beside their pins, then the scan chains are
-# stitched by placement, ahead of the resizer's repair.
+# Fanout is buffered by gain ahead of placement. SRAM interface flops
+# move beside their pins, then the scan chains are stitched by
+# placement, ahead of the resizer's repair.
+export PRE_GLOBAL_PLACE_TCL  = $(RSE_ROOT)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(RSE_ROOT)/flow/post_global_place.tcl
 
 # ----------------------------------------------------------------------
