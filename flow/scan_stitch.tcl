@@ -280,9 +280,15 @@ foreach chain [lsort -integer [dict keys $chains]] {
     # takes the port's name, so that the netlist needs no assign.
     set port_name "scan_out\[$chain\]"
     set bterm [$block findBTerm $port_name]
-    set existing [$block findInst "scan_out_buffer_$chain"]
+    foreach name [list "scan_out_buffer_$chain" "scan_out_port_$chain"] {
+        set existing [$block findInst $name]
+        if {$existing ne "NULL"} {
+            odb::dbInst_destroy $existing
+        }
+    }
+    set existing [$block findNet "scan_out_link_$chain"]
     if {$existing ne "NULL"} {
-        odb::dbInst_destroy $existing
+        odb::dbNet_destroy $existing
     }
     set old [$bterm getNet]
     $bterm disconnect
@@ -304,12 +310,28 @@ foreach chain [lsort -integer [dict keys $chains]] {
     }
 
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
-    set port_net [odb::dbNet_create $block $port_name]
+    set link_net [odb::dbNet_create $block "scan_out_link_$chain"]
     [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $port_net
-    $bterm connect $port_net
+    [$buffer findITerm X] connect $link_net
     $buffer setLocation {*}[[lindex $flops end] getLocation]
     $buffer setPlacementStatus PLACED
+
+    # The chain's end can lie 3.5 mm from its pin. In run full4 the buffer
+    # at the last flop drove that run to the port itself, which the
+    # repairs left alone, and three ports missed the slew limit. A second
+    # buffer at the pin drives the port, so the long run is an inner net
+    # that the repair after placement splits with repeaters.
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out_port_$chain"]
+    set port_net [odb::dbNet_create $block $port_name]
+    [$port_buffer findITerm A] connect $link_net
+    [$port_buffer findITerm X] connect $port_net
+    $bterm connect $port_net
+    set pin_box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 4000)}]
+    set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+    $port_buffer setLocation $pin_x $pin_y
+    $port_buffer setPlacementStatus PLACED
 
     puts [format "  chain %2d  %-8s  %5d flip-flops  %3d synchronizers" \
         $chain [dict get $flop_domain [[lindex $flops 0] getName]] [llength $flops] $synchronizers]
