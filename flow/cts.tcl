@@ -184,6 +184,7 @@ set columns [expr {max(2, 2 * round(($core_right - $core_left) / $::clock_column
 set column_width [expr {($core_right - $core_left) / $columns}]
 set per_segment [expr {$columns / 4}]
 set ::clock_taps {}
+set ::clock_segments {}
 set spine_nets {}
 foreach {spine spine_y} [list north [expr {$band_y + $::clock_spine_offset}] south [expr {$band_y - $::clock_spine_offset}]] {
     for {set segment 0} {$segment < 4} {incr segment} {
@@ -195,6 +196,8 @@ foreach {spine spine_y} [list north [expr {$band_y + $::clock_spine_offset}] sou
         set driver_x [expr {$middle_x + ($side eq "west" ? -4.0 : 4.0) * ($kind eq "outer" ? 2 : 1)}]
         set segment_net [clock_add_buffer clock_spine_${spine}_${side}_${kind} $::clock_trunk_cell $trunk_net $driver_x $spine_y]
         lappend spine_nets $segment_net
+        lappend ::clock_segments [list $segment_net $spine \
+            [expr {$core_left + $first * $column_width}] [expr {$core_left + ($last + 1) * $column_width}]]
         for {set column $first} {$column <= $last} {incr column} {
             set left     [expr {$core_left + $column * $column_width}]
             set right    [expr {$left + $column_width}]
@@ -212,13 +215,16 @@ foreach {spine spine_y} [list north [expr {$band_y + $::clock_spine_offset}] sou
 # Sinks to taps
 # ----------------------------------------------------------------------
 
-# Register clock pins go to the nearest tap row of their column. The
-# SRAM clock pins hang on two roots of their own at the pin, one for the
-# north row and the link SRAM and one for the south row, each SRAM
-# through its own buffer beside its clock pin, so that the balancing can
-# clock each macro ahead of its registers.
-set sram_roots [dict create]
-set sram_nets  [dict create]
+# Register clock pins go to the nearest tap row of their column. Each
+# SRAM clock pin has a buffer of its own beside the pin, driven from the
+# spine segment of its row and column, so that the balancing can clock
+# the macro ahead of its registers. In run full4 the SRAMs hung on two
+# star nets from the pin, up to 3.5 mm long with no repeater: their far
+# ends missed the slew limit, and their delay on placement estimates
+# was 0.1 to 0.15 ns above the extracted one, which drew bank 4 to
+# 0.64 ns ahead. On a spine the macro shares the wire that its
+# registers' taps see, up to the segment.
+set sram_nets [dict create]
 foreach iterm $sinks {
     set inst [$iterm getInst]
     set box [$iterm getBBox]
@@ -226,13 +232,21 @@ foreach iterm $sinks {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 
     if {[[$inst getMaster] isBlock]} {
-        set root [expr {$y < $band_y - $::clock_spine_offset ? "south" : "north"}]
-        if {![dict exists $sram_roots $root]} {
-            dict set sram_roots $root [clock_add_buffer clock_sram_root_$root $::clock_trunk_cell $clock_net $pin_x $pin_y]
+        set spine [expr {$y < $band_y - $::clock_spine_offset ? "south" : "north"}]
+        set segment_net ""
+        foreach segment $::clock_segments {
+            lassign $segment net segment_spine left right
+            if {$segment_spine eq $spine && $x >= $left - 1e-6 && $x <= $right + 1e-6} {
+                set segment_net $net
+                break
+            }
+        }
+        if {$segment_net eq ""} {
+            error "cts: no spine segment for the clock pin of [$inst getName] at $x $y"
         }
         if {![dict exists $sram_nets [$inst getName]]} {
             set name clock_sram_[dict size $sram_nets]
-            dict set sram_nets [$inst getName] [clock_add_buffer $name $::clock_sram_cell [dict get $sram_roots $root] $x $y]
+            dict set sram_nets [$inst getName] [clock_add_buffer $name $::clock_sram_cell $segment_net $x $y]
         }
         set sram_net [dict get $sram_nets [$inst getName]]
         $iterm disconnect
@@ -291,7 +305,7 @@ foreach iterm $cfg_sinks {
 # Non-default rule
 # ----------------------------------------------------------------------
 
-# Trunk, spines and the SRAM roots at twice the spacing and two or three
+# Trunk and spines at twice the spacing and two or three
 # times the width. Global routing took these nets on Metal2 and Metal3
 # in every trial, with or without the rule, a 4x spacing on the lower
 # layers or resistance-aware layer assignment, so the width goes where
@@ -307,7 +321,7 @@ foreach {layer_name width} {Metal2 2.0 Metal3 3.0 Metal4 2.0 Metal5 3.0} {
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach net [$block getNets] {
     if {[string match clock_trunk* [$net getName]] || [string match clock_spine* [$net getName]]
-        || [string match clock_cfg_* [$net getName]] || [string match clock_sram_root* [$net getName]]} {
+        || [string match clock_cfg_* [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
@@ -458,8 +472,7 @@ proc clock_balance {} {
     # SRAMs: each macro is clocked about 0.4 ns ahead of its registers
     set macros [dict create]
     foreach inst [$block getInsts] {
-        if {![string match clock_sram_* [$inst getName]] || [string match *_pad_* [$inst getName]]
-            || [string match clock_sram_root_* [$inst getName]]} continue
+        if {![string match clock_sram_* [$inst getName]] || [string match *_pad_* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} {
                 set sram_net [$iterm getNet]

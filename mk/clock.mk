@@ -29,7 +29,7 @@ CLOCK_LIBS_typ  = $(CLOCK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 CLOCK_LIBS_fast = $(CLOCK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(foreach macro,$(CLOCK_MACROS),$(CLOCK_SRAM_LIB)/$(macro)_fast_1p32V_m55C.lib)
 
-.PHONY: clock-report clock-report-bad
+.PHONY: clock-report clock-report-bad clock-estimate
 
 clock_spef = $(if $(CLOCK_SPEF),$(subst %CORNER%,$(1),$(CLOCK_SPEF)),$(CLOCK_PARASITICS)/$(CLOCK_PVT_$(1)).spef)
 
@@ -65,3 +65,17 @@ clock-report-bad:
 	    > $(CLOCK_BUILD)/clock_bad.log 2>&1; test $$? -eq 1
 	grep -qE "^func +slow +core_clk .* 0.05 / 2.7 +MISS$$" $(CLOCK_BUILD)/clock_bad.log
 	grep -q "^MISS  " $(CLOCK_BUILD)/clock_bad.log
+
+# ----------------------------------------------------------------------
+# Estimate against extraction
+# ----------------------------------------------------------------------
+
+# Tap and SRAM clock arrivals at the slow corner on sign-off's extraction
+# and on the estimate that the tree step balances on
+clock-estimate:
+	test -f $(CLOCK_ODB)
+	set -o pipefail; CLOCK_ODB=$(CLOCK_ODB) CLOCK_LIBS="$(CLOCK_LIBS_slow)" \
+	CLOCK_SDC=$(CLOCK_ROOT)/constraints/rse_func.sdc CLOCK_SPEF=$(call clock_spef,slow) \
+	CLOCK_RC=$(CLOCK_PLATFORM)/setRC.tcl CLOCK_LAYER_RC=$(CLOCK_ROOT)/flow/layer_rc.tcl \
+	openroad -no_init -threads 2 -exit $(CLOCK_ROOT)/scripts/clock_estimate.tcl 2>&1 \
+	    | grep -v "^\[" | tee $(CLOCK_BUILD)/clock_estimate.txt
