@@ -48,13 +48,18 @@ coverage:
 ci:
 	bash .ci/checks
 
-# Every stage from synthesis to GDS, the whole sign-off run, which renews
-# runs/signoff.csv, the project's own checks and the hand-off views; a
-# miss in any of them fails the target.
+# Every stage from synthesis to GDS, the ECO stage on the routed
+# database, the whole sign-off run, which renews runs/signoff.csv, the
+# project's own checks and the hand-off views; a miss in any of them
+# fails the target. The views need no sign-off output, so they are built
+# beside the sign-off run.
 signoff: finish
-	status=0; $(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory eco
+	status=0; \
+	{ $(MAKE) --no-print-directory views views-check-bad > $(BUILD)/views.log 2>&1; } & views=$$!; \
+	$(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
-	$(MAKE) --no-print-directory views views-check-bad > $(BUILD)/views.log 2>&1 || status=1; \
+	wait $$views || status=1; \
 	tail -n 20 $(BUILD)/views.log; exit $$status
 
 # ----------------------------------------------------------------------
@@ -62,7 +67,8 @@ signoff: finish
 # ----------------------------------------------------------------------
 
 # Each corner is timed on sign-off's own extraction for it
-FINAL_ODB        ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB        ?= $(FINAL_RESULTS)/6_final.odb
+FINAL_GDS        ?= $(FINAL_RESULTS)/6_final.gds
 FINAL_PARASITICS ?= $(CURDIR)/$(BUILD)/signoff/full/parasitics
 
 FINAL_CHECKS = floorplan-check floorplan-check-bad \
@@ -79,7 +85,8 @@ final-checks:
 	mkdir -p $(BUILD)/final_checks; rm -f $(BUILD)/final_checks/summary.txt; status=0; \
 	for check in $(FINAL_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check CLOCK_ODB=$(FINAL_ODB) CLOCK_PARASITICS=$(FINAL_PARASITICS) \
-	        GRAY_ODB=$(FINAL_ODB) GRAY_PARASITICS=$(FINAL_PARASITICS) > $(BUILD)/final_checks/$$check.log 2>&1; \
+	        GRAY_ODB=$(FINAL_ODB) GRAY_PARASITICS=$(FINAL_PARASITICS) SCAN_ODB=$(FINAL_ODB) \
+	        LAYOUT_GDS=$(FINAL_GDS) > $(BUILD)/final_checks/$$check.log 2>&1; \
 	    then result=PASS; else result=FAIL; status=1; fi; \
 	    echo "$$result  $$check" | tee -a $(BUILD)/final_checks/summary.txt; \
 	done; exit $$status

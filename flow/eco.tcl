@@ -345,6 +345,61 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Pins over the slew or capacitance limit on the extraction at the slow
+# corner have their driver sized up by one step within its footprint,
+# or, where the library has no stronger size, a buf_4 inserted beside
+# it, since the repair below works on Steiner estimates, which did not
+# show the 13 slew misses of run full4. Held clock cells are left alone.
+proc size_up_rule_drivers { report } {
+    report_check_types -scenes slow -violators -digits 3 -max_slew -max_capacitance > $report
+    set drivers [dict create]
+    set channel [open $report r]
+    while {[gets $channel line] >= 0} {
+        if {![string match "*(VIOLATED)" $line]} { continue }
+        set name [lindex [regexp -all -inline {\S+} $line] 0]
+        set pin [get_pins -quiet $name]
+        set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -of_objects $pin]}]
+        if {$net eq ""} { continue }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] [list $cell $net]
+        }
+    }
+    close $channel
+    set sized 0
+    set buffered 0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    dict for {name entry} $drivers {
+        lassign $entry cell net
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst isDoNotTouch]} { continue }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} { continue }
+        set stronger ""
+        foreach size [list [expr {$drive * 2}] [expr {$drive * 4}]] {
+            if {[get_lib_cells -quiet */${stem}$size] ne ""} {
+                set stronger [lindex [get_lib_cells */${stem}$size] 0]
+                break
+            }
+        }
+        if {$stronger ne ""} {
+            replace_cell $cell $stronger
+            incr sized
+        } else {
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -net $net \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_rule_buffer_$buffered
+            incr buffered
+        }
+    }
+    return [list [dict size $drivers] $sized $buffered]
+}
+
+lassign [size_up_rule_drivers $::env(REPORTS_DIR)/eco_rules_extracted.rpt] found sized buffered
+record $changes [format "%-22s %d drivers of pins over a limit on the extraction, %d sized up, %d buffered" \
+    "extracted rules" $found $sized $buffered]
+
 # Design rules on Steiner trees. Buffering on global-route trees stops
 # with RSZ-0074 on this database, whose guides no longer match every
 # net. The estimate is kept only for the nets repair changes, since a

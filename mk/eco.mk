@@ -6,7 +6,7 @@ ECO_MK      := $(abspath $(lastword $(MAKEFILE_LIST)))
 ECO_ROOT    := $(abspath $(dir $(ECO_MK))/..)
 ECO_BUILD   ?= $(or $(FLOW_BUILD),$(ECO_ROOT)/build/rse)
 ECO_VARIANT ?= eco
-ECO_THREADS ?= 8
+ECO_THREADS ?= $(shell sed -n 's/^export NUM_CORES *= *//p' $(ECO_ROOT)/flow/config.mk)
 ECO_HALF_THREADS = $(shell expr \( $(ECO_THREADS) + 1 \) / 2)
 
 ECO_BASE    = $(ECO_BUILD)/results/ihp-sg13g2/rse/base
