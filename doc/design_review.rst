@@ -276,3 +276,72 @@ trials.
 R14 and R16 concern the closed-up strip only and were tested in trial C2.
 With the spread strip built, the read multiplexer stays free and the south
 row keeps its 200 um, under which the lane fences stand.
+
+6 Findings on run full4
+=======================
+
+Run full4 passed every sign-off group but slack and the electrical rules,
+and the clock report missed one SRAM advance. Reading its reports, and
+one forward probe of the testbench, gave the faults below. Each is listed
+with its cause, the fix and the run or test that covers it. The runs are
+described in the run record of run full5.
+
+.. table:: Findings on run full4
+
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | Ref  | Failing case                             | Severity | Fix                                      | Covered by                     |
+   +======+==========================================+==========+==========================================+================================+
+   | R19  | A probe of 7-byte forward packets at     | minor    | The bench was wrong, not the design or   | ``fwd7`` run (in CI), which    |
+   |      | full rate made the bench count more      |          | the model. A second header completing in | failed 2,443 against 2,019     |
+   |      | drops than missing packets. In the       |          | one 64-bit word is dropped and counted   | before the fix and passes with |
+   |      | ``fwd7`` run it read 2,443 drops against |          | in ``drop_alloc`` (6.3), and the design  | it, and fails again with the   |
+   |      | 2,019 missing. The 424 extra are the     |          | and the model drop the same 424 headers  | model's count set one short.   |
+   |      | second headers that complete in one      |          | in the same frames and words, but such a |                                |
+   |      | word behind a 7-byte packet.             |          | packet never enters the expected list.   |                                |
+   |      |                                          |          | The rule now adds the model's own drops  |                                |
+   |      |                                          |          | to the missing packets. No RTL change.   |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | R20  | The 45 failing setup endpoints (worst    | serious  | Fanout is buffered by gain ahead of      | Worst forward extractor paths  |
+   |      | -0.202 ns) ran through chains of buf_1   |          | global placement (``repair_design        | at global route of trial D and |
+   |      | repeaters at 0.5 to 0.6 ns slew, each    |          | -pre_placement``): each tree is built    | run full5 and at sign-off of   |
+   |      | driving seven loads and the next. The    |          | from the most critical loads outward and | run full5, listed in its run   |
+   |      | placer's own repair built them: it found |          | every buffer is sized to its load. In    | record.                        |
+   |      | 2,081 fanout violations and inserted     |          | trial D it inserted 10,555 buffers in    |                                |
+   |      | 14,179 buffers in 3,110 nets, and the    |          | 7,334 nets and left no fanout            |                                |
+   |      | later repairs sized few of them.         |          | violation, and the placer's repair then  |                                |
+   |      |                                          |          | added 2,137.                             |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | R21  | ``u_ret_extractor.s3_y_bytes[1]`` to     | serious  | The placement estimate of the clock wire | Hold at every corner of run    |
+   |      | ``cur[11]`` held +0.15 ns at global      |          | cannot follow the routed spines: a       | full5, and ``make              |
+   |      | route and -0.089 ns at the fast corner   |          | higher wire resistance made it worse     | clock-estimate`` on its        |
+   |      | after extraction. The data part is the   |          | (deviation 0.19 to 0.44 ns for 1.0 to    | database.                      |
+   |      | same (0.19 ns). The loss is in the clock |          | 2.2 ohm/um) and the global-route         |                                |
+   |      | part: across the 64 taps, extraction     |          | estimate was no better (0.24 ns). The    |                                |
+   |      | minus the tree's estimate has a          |          | ECO stage, now part of ``make signoff``, |                                |
+   |      | deviation of 0.104 ns and reaches        |          | repairs what is left on sign-off's own   |                                |
+   |      | 0.235 ns, and here the launch tap came   |          | extraction (specification 11.4).         |                                |
+   |      | 0.15 ns early and the capture tap        |          |                                          |                                |
+   |      | 0.19 ns late.                            |          |                                          |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | R22  | Each SRAM row hung on one buf_16 star    | serious  | Each SRAM buffer is driven from the      | Clock report at every corner   |
+   |      | net from the east pin, up to 3.5 mm      |          | spine segment of its row and column, so  | and the slew item of run       |
+   |      | long: its far ends missed the slew limit |          | the macro shares the trunk and spine     | full5.                         |
+   |      | (1.49 ns), and its delay on estimates    |          | wire with its registers' taps and no     |                                |
+   |      | was 0.107 ns above the extracted one at  |          | SRAM clock net runs beyond a segment     |                                |
+   |      | every SRAM, 0.15 ns at bank 4, which     |          | (11.4).                                  |                                |
+   |      | came 0.640 ns ahead of its registers.    |          |                                          |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | R23  | ``scan_out[0]``, ``[8]`` and ``[9]``     | minor    | Each chain ends in a buffer beside its   | Slew item of run full5 and the |
+   |      | missed the slew limit by up to 0.787 ns: |          | last flip-flop and a second one beside   | scan shift check on its        |
+   |      | the buffer beside each chain's last      |          | its pin, and the run between them is an  | database.                      |
+   |      | flip-flop drove a run of up to 3.5 mm to |          | inner net that the repair after          |                                |
+   |      | the port, which the repairs left alone.  |          | placement splits (2.3).                  |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | R24  | Run full4 was cloned where the locked    | minor    | The final run is cloned where the lock   | ``lock`` group of run full5.   |
+   |      | limits are not found, so its ``lock``    |          | group finds the locked files.            |                                |
+   |      | group stood N/A.                         |          |                                          |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | R25  | Run full4 routed at 14 threads after     | minor    | One thread count (12) is set in the flow | Log headers of run full5.      |
+   |      | placing at 10, so it cannot be repeated  |          | configuration for every stage, and the   |                                |
+   |      | exactly.                                 |          | ECO stage reads it from there.           |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+

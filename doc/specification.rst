@@ -169,7 +169,10 @@ In ``shift`` the twelve scan chains run from ``scan_in[11:0]`` to
 cfg_clk flip-flops and chains 8 to 11 those of rx_clk0 to rx_clk3. Clock
 gates pass the clock while ``scan_en`` is 1, and reset synchronizers are
 bypassed while ``test_mode`` is 1. Scan is inserted after synthesis. In the
-RTL the scan outputs are tied low and the scan inputs are not read.
+RTL the scan outputs are tied low and the scan inputs are not read. Each
+chain ends in a buffer beside its last flip-flop and a second buffer beside
+its ``scan_out`` pin, and the run between them is repeated like any other
+long net.
 
 While the chains shift, the tester must hold ``core_rst_n``, ``cfg_rst_n``
 and ``rx_rst0_n`` to ``rx_rst3_n`` high. With ``test_mode`` at 1 each raw reset reaches
@@ -422,7 +425,8 @@ happens, also in a frame that is later not accepted.
 
 At most one packet header can complete in one 64-bit word. A second header
 that completes in the same word, which is possible only behind a 7-byte
-packet, is dropped and counted in ``drop_alloc``.
+packet, is dropped and counted in ``drop_alloc``, or in ``drop_length``
+when its length is over 1,024 bytes.
 
 A packet that completes in a frame is put on the extractor's pending list.
 The pending list holds 16 packets; a packet that completes while it is full
@@ -638,10 +642,13 @@ and each register hangs on the nearest tap of its column, which keeps a
 local tree to about 300 registers. The lower taps of the south spine
 serve the lanes' core_clk sides and the deskew. The trunk and spines run at twice the spacing and at
 three times the width on Metal3 and Metal5 (twice on Metal2 and Metal4),
-because global routing takes them on Metal2 and Metal3. The SRAM clock pins hang on two roots of their own
-at the pin, one for the north row and the link SRAM and one for the south
-row, each macro through its own buffer, so that the balancing after the
-tree can clock each macro about 0.4 ns ahead of its registers. The limits
+because global routing takes them on Metal2 and Metal3. Each SRAM clock
+pin has a buffer of its own beside the pin, driven from the spine segment
+of its row and column (the north spine for the north row and the link
+SRAM), so that the balancing after the tree can clock each macro about
+0.4 ns ahead of its registers. A macro thus shares the trunk and the spine
+wire with the taps of its registers, and no SRAM clock net runs longer
+than a spine segment. The limits
 are 2.7 ns of insertion and 0.6 ns of skew at the slow corner. cfg_clk gets
 a root delay that matches its insertion to core_clk's within 0.3 ns. The two
 clocks enter at separate pins, so the derates apply to their whole
