@@ -120,10 +120,13 @@ export PLACE_DENSITY         = 0.60
 export SETUP_SLACK_MARGIN    = 0.0
 export TNS_END_PERCENT       = 100
 
-# Sign-off read hold 0.11 ns below the flow's own figure at one lane
-# input of run full1 (-0.080 against +0.029), so hold is repaired to
-# 0.15 ns.
-export HOLD_SLACK_MARGIN     = 0.15
+# Hold is repaired to 0.30 ns. In run full4 a path repaired to 0.15 ns
+# at global routing read -0.089 ns at the fast corner after extraction,
+# all of it in the clock: a tap's arrival on the tree step's estimate
+# differs from the extracted one with a deviation of 0.104 ns and up to
+# 0.235 ns (make clock-estimate), so two taps can drift about 0.34 ns
+# apart at the slow corner and 0.24 ns at the fast one.
+export HOLD_SLACK_MARGIN     = 0.30
 
 # The placement improver after legalization ignores the lane fences: in
 # a trial it left 116 cells on the wrong side of a fence edge, which the
@@ -132,10 +135,8 @@ export ENABLE_DPO            = 0
 export PRE_DETAIL_PLACE_TCL  = $(RSE_ROOT)/flow/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RSE_ROOT)/flow/post_place.tcl
 
-# Fanout is buffered by gain ahead of placement. SRAM interface flops
-# move beside their pins, then the scan chains are stitched by
-# placement, ahead of the resizer's repair.
-export PRE_GLOBAL_PLACE_TCL  = $(RSE_ROOT)/flow/pre_global_place.tcl
+# SRAM interface flops move beside their pins, then the scan chains are
+# stitched by placement, ahead of the resizer's repair.
 export POST_GLOBAL_PLACE_TCL = $(RSE_ROOT)/flow/post_global_place.tcl
 
 # ----------------------------------------------------------------------

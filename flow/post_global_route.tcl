@@ -1,6 +1,38 @@
 # ======================================================================
-# post_global_route.tcl  lane and SRAM figures on global-route parasitics
+# post_global_route.tcl  further repair, lane and SRAM figures
 # ======================================================================
+
+# ----------------------------------------------------------------------
+# Further repair passes
+# ----------------------------------------------------------------------
+
+# The stock step repairs once, then legalizes and reroutes the cells it
+# changed. In run full4 that took the worst setup slack from -0.038 ns at
+# the end of the repair to -0.36 ns on the new routes. Up to two further
+# passes repair on the rerouted nets while a setup or hold slack is
+# negative, each closed by legalization and an incremental route.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    log_cmd estimate_parasitics -global_routing
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "post_global_route: before pass %d setup %.3f ns, hold %.3f ns" $pass $setup $hold]
+    if {$setup >= 0 && $hold >= 0} {
+        break
+    }
+    log_cmd global_route -start_incremental
+    repair_timing_helper
+    log_cmd detailed_placement
+    log_cmd global_route -end_incremental \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_pass_$pass.rpt
+}
+log_cmd estimate_parasitics -global_routing
+puts [format "post_global_route: after the passes setup %.3f ns, hold %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+write_guides $::env(RESULTS_DIR)/route.guide
+
+# ----------------------------------------------------------------------
+# Lane and SRAM figures
+# ----------------------------------------------------------------------
 
 # Written with the global route's parasitics still loaded, so that a
 # floorplan can be judged here before detailed routing.

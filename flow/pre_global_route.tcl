@@ -38,11 +38,13 @@ set_global_routing_layer_adjustment Metal5 0.05
 # Repair margins
 # ----------------------------------------------------------------------
 
-# The repair after global routing aims 30% under the slew limit and 20%
+# The repair after global routing aims 45% under the slew limit and 20%
 # under the capacitance limits. Routed and extracted, run full2 had 629
 # pins over the 1 ns slew limit at the slow corner (worst 1.98 ns, on
-# lane clock gate enables), where global routing had estimated 39.
-set ::env(SLEW_MARGIN) 30
+# lane clock gate enables), where global routing had estimated 39. In
+# run full4, with a 30% margin, seven signal pins still read up to
+# 1.153 ns, each driven by a gate of the only size the library has.
+set ::env(SLEW_MARGIN) 45
 set ::env(CAP_MARGIN)  20
 
 # ----------------------------------------------------------------------

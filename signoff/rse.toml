@@ -10,8 +10,8 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
 synth = "build/rse/results/ihp-sg13g2/rse/base/1_2_yosys.v"
-odb   = "build/rse/results/ihp-sg13g2/rse/eco/6_final.odb"
-gds   = "build/rse/results/ihp-sg13g2/rse/eco/6_final.gds"
+odb   = "build/rse/results/ihp-sg13g2/rse/base/6_final.odb"
+gds   = "build/rse/results/ihp-sg13g2/rse/base/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
