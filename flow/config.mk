@@ -120,13 +120,15 @@ export PLACE_DENSITY         = 0.60
 export SETUP_SLACK_MARGIN    = 0.0
 export TNS_END_PERCENT       = 100
 
-# Hold is repaired to 0.30 ns. In run full4 a path repaired to 0.15 ns
-# at global routing read -0.089 ns at the fast corner after extraction,
-# all of it in the clock: a tap's arrival on the tree step's estimate
-# differs from the extracted one with a deviation of 0.104 ns and up to
-# 0.235 ns (make clock-estimate), so two taps can drift about 0.34 ns
-# apart at the slow corner and 0.24 ns at the fast one.
-export HOLD_SLACK_MARGIN     = 0.30
+# Hold is repaired to 0.15 ns. Sign-off read hold 0.11 ns below the
+# flow's own figure at one lane input of run full1, and in run full4 a
+# path repaired to 0.15 ns read -0.089 ns at the fast corner, all of it
+# in the clock: a tap's arrival on the tree step's estimate differs from
+# the extracted one with a deviation of 0.104 ns and up to 0.235 ns
+# (make clock-estimate). A 0.30 ns margin (trial F) took 15,784 delay
+# gates and global routing overflowed, since about 24,500 endpoints lie
+# under 0.30 ns against 3,400 under 0.15 ns.
+export HOLD_SLACK_MARGIN     = 0.15
 
 # The placement improver after legalization ignores the lane fences: in
 # a trial it left 116 cells on the wrong side of a fence edge, which the
