@@ -301,27 +301,29 @@ described in the run record of run full5.
    |      |                                          |          | The rule now adds the model's own drops  |                                |
    |      |                                          |          | to the missing packets. No RTL change.   |                                |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-   | R20  | The 45 failing setup endpoints (worst    | serious  | Fanout is buffered by gain ahead of      | Worst forward extractor paths  |
-   |      | -0.202 ns) ran through chains of buf_1   |          | global placement (``repair_design        | at global route of trial D and |
-   |      | repeaters at 0.5 to 0.6 ns slew, each    |          | -pre_placement``): each tree is built    | run full5 and at sign-off of   |
-   |      | driving seven loads and the next. The    |          | from the most critical loads outward and | run full5, listed in its run   |
-   |      | placer's own repair built them: it found |          | every buffer is sized to its load. In    | record.                        |
-   |      | 2,081 fanout violations and inserted     |          | trial D it inserted 10,555 buffers in    |                                |
-   |      | 14,179 buffers in 3,110 nets, and the    |          | 7,334 nets and left no fanout            |                                |
-   |      | later repairs sized few of them.         |          | violation, and the placer's repair then  |                                |
-   |      |                                          |          | added 2,137.                             |                                |
+   | R20  | The 45 failing setup endpoints (worst    | serious  | Two ways to keep the repeaters strong    | Worst setup paths at global    |
+   |      | -0.202 ns) ran through chains of buf_1   |          | were tried on full4's floorplan and      | route of trial F and run full5 |
+   |      | repeaters at 0.5 to 0.6 ns slew, each    |          | dropped: gain buffering ahead of         | and at sign-off of run full5,  |
+   |      | driving seven loads and the next. The    |          | placement (trial D, -1.38 ns on          | listed in its run record.      |
+   |      | placer's own repair built them: it found |          | placement estimates against full4's      |                                |
+   |      | 2,081 fanout violations and inserted     |          | -0.15 ns) and buf_1, buf_2 and the delay |                                |
+   |      | 14,179 buffers in 3,110 nets with the    |          | gates held back in the placer's repair   |                                |
+   |      | weakest buffer. The one repair after     |          | (trial E, -0.74 ns). The chains are left |                                |
+   |      | global routing left -0.038 ns, and its   |          | to the repairs, and up to two further    |                                |
+   |      | legalization and rerouting took it to    |          | repair passes after global routing work  |                                |
+   |      | -0.36 ns.                                |          | on the rerouted nets.                    |                                |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-   | R21  | ``u_ret_extractor.s3_y_bytes[1]`` to     | serious  | The placement estimate of the clock wire | Hold at every corner of run    |
-   |      | ``cur[11]`` held +0.15 ns at global      |          | cannot follow the routed spines: a       | full5, and ``make              |
-   |      | route and -0.089 ns at the fast corner   |          | higher wire resistance made it worse     | clock-estimate`` on its        |
-   |      | after extraction. The data part is the   |          | (deviation 0.19 to 0.44 ns for 1.0 to    | database.                      |
-   |      | same (0.19 ns). The loss is in the clock |          | 2.2 ohm/um) and the global-route         |                                |
-   |      | part: across the 64 taps, extraction     |          | estimate was no better (0.24 ns). The    |                                |
-   |      | minus the tree's estimate has a          |          | ECO stage, now part of ``make signoff``, |                                |
-   |      | deviation of 0.104 ns and reaches        |          | repairs what is left on sign-off's own   |                                |
-   |      | 0.235 ns, and here the launch tap came   |          | extraction (specification 11.4).         |                                |
-   |      | 0.15 ns early and the capture tap        |          |                                          |                                |
-   |      | 0.19 ns late.                            |          |                                          |                                |
+   | R21  | ``u_ret_extractor.s3_y_bytes[1]`` to     | serious  | Hold is repaired to 0.30 ns instead of   | Hold at every corner of run    |
+   |      | ``cur[11]`` held +0.15 ns at global      |          | 0.15 ns. The estimate itself could not   | full5, and ``make              |
+   |      | route and -0.089 ns at the fast corner   |          | be brought closer: a higher clock wire   | clock-estimate`` on its        |
+   |      | after extraction. The data part is the   |          | resistance made it worse (deviation 0.19 | database.                      |
+   |      | same (0.19 ns). The loss is in the clock |          | to 0.44 ns for 1.0 to 2.2 ohm/um), and   |                                |
+   |      | part: across the 64 taps, extraction     |          | the global-route estimate deviated by    |                                |
+   |      | minus the tree's estimate has a          |          | 0.24 ns. The ECO stage, run on a copy of |                                |
+   |      | deviation of 0.104 ns and reaches        |          | full4, rerouted spine nets in its        |                                |
+   |      | 0.235 ns, and here the launch tap came   |          | detailed routing and lost 0.74 ns of     |                                |
+   |      | 0.15 ns early and the capture tap        |          | hold, so it kept its input and is not    |                                |
+   |      | 0.19 ns late.                            |          | part of ``make signoff``.                |                                |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
    | R22  | Each SRAM row hung on one buf_16 star    | serious  | Each SRAM buffer is driven from the      | Clock report at every corner   |
    |      | net from the east pin, up to 3.5 mm      |          | spine segment of its row and column, so  | and the slew item of run       |

@@ -177,6 +177,35 @@ if {$clock_nets == 0} {
 record $changes [format "%-22s %d nets (%d from the timer), %d driving cells, %d of them gates" \
     "clock held" $clock_nets $timer_nets [dict size $clock_cells] $clock_gates]
 
+# Every cell on a held clock net stays where it is until the end, so
+# that no clock pin moves under the fixed clock wires (below). They
+# cannot be dont_touch, since buffering a net with such a load stops
+# with RSZ-3006, so a flip-flop that repair resizes takes its master back
+# before each legalization.
+set locked_sinks [dict create]
+foreach name [dict keys $held_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            dict set locked_sinks [$inst getName] [list $inst [$inst getMaster]]
+        }
+    }
+}
+record $changes [format "%-22s %d cells on clock nets locked in place" "clock sinks" [dict size $locked_sinks]]
+
+proc restore_clock_sinks {} {
+    set restored 0
+    dict for {name entry} $::locked_sinks {
+        lassign $entry inst master
+        if {[$inst getMaster] ne $master} {
+            $inst swapMaster $master
+            incr restored
+        }
+    }
+    return $restored
+}
+
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
@@ -246,6 +275,7 @@ set limit_um    $::env(ECO_MAX_DISPLACEMENT)
 set held_cells  {}
 
 proc legalize_changed_cells { block } {
+    record $::changes [format "%-22s %d" "clock sinks restored" [restore_clock_sinks]]
     set dbu [$block getDbUnitsPerMicron]
     set window [expr {round($::window_um * $dbu)}]
     record $::changes [format "%-22s %d" "joined lane groups" [join_lane_groups $block]]
@@ -372,7 +402,7 @@ proc size_up_rule_drivers { report } {
     dict for {name entry} $drivers {
         lassign $entry cell net
         set inst [sta::sta_to_db_inst $cell]
-        if {[$inst isDoNotTouch]} { continue }
+        if {[$inst isDoNotTouch] || [$inst getPlacementStatus] eq "LOCKED"} { continue }
         set master [[$inst getMaster] getName]
         if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} { continue }
         set stronger ""
@@ -514,6 +544,15 @@ if {$clock_changed > 0} {
 # Routing
 # ----------------------------------------------------------------------
 
+# Held clock wires are fixed, so that detailed routing routes around
+# them instead of rerouting the spines and trees.
+source [file join [file dirname [file normalize [info script]]] eco_wires.tcl]
+set fixed_wires 0
+foreach name [dict keys $held_nets] {
+    incr fixed_wires [rse_fix_wire [$block findNet $name]]
+}
+record $changes [format "%-22s %d clock nets" "fixed wires" $fixed_wires]
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 -drc_report_iter_step 5]
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -580,6 +619,10 @@ if {$antenna_nets > 0} {
 # ----------------------------------------------------------------------
 # Fill and supplies
 # ----------------------------------------------------------------------
+
+dict for {name entry} $locked_sinks {
+    [lindex $entry 0] setPlacementStatus PLACED
+}
 
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement

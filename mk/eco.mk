@@ -21,14 +21,19 @@ ECO_LOGS    = $(ECO_BUILD)/logs/ihp-sg13g2/rse/$(ECO_VARIANT)
 
 # Repair times every net it changes from an incremental global route of
 # that net, so the margins cover the step from global-route estimate to
-# extraction on those nets only.
+# extraction on those nets only. In trial eco5 on run full4's database
+# the worst setup slack went from +0.086 ns on those routes to +0.045 ns
+# extracted, and hold from +0.032 ns to +0.034 ns at the fast corner, so
+# 0.10 ns and 0.03 ns hold with room.
 ECO_SETUP_MARGIN   ?= 0.10
 ECO_HOLD_MARGIN    ?= 0.03
 ECO_ANTENNA_ROUNDS ?= 3
 
 # Repair passes within a round, each closed by legalization and a global
-# route of the changed nets. A second round starts from the first
-# round's own extraction when the first left a figure short of its limit.
+# route of the changed nets; eco5 needed two of the three. A second round
+# starts from the first round's own extraction when the first left a
+# figure short of its limit; eco5 closed every figure in one round of
+# 64 minutes at 4 threads.
 ECO_REPAIR_PASSES ?= 3
 ECO_ROUNDS        ?= 2
 

@@ -8,10 +8,15 @@ design  = "design.json"
 # cfg_clk is divided from core_clk by the chip and timed with it.
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The flow's layout is variant base; the ECO stage writes variant eco
+# (signoff run ... -D variant=eco).
+[vars]
+variant = "base"
+
 [files]
 synth = "build/rse/results/ihp-sg13g2/rse/base/1_2_yosys.v"
-odb   = "build/rse/results/ihp-sg13g2/rse/base/6_final.odb"
-gds   = "build/rse/results/ihp-sg13g2/rse/base/6_final.gds"
+odb   = "build/rse/results/ihp-sg13g2/rse/$variant/6_final.odb"
+gds   = "build/rse/results/ihp-sg13g2/rse/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
