@@ -48,11 +48,13 @@ coverage:
 ci:
 	bash .ci/checks
 
-# Every stage from synthesis to GDS, the whole sign-off run, which renews
-# runs/signoff.csv, the project's own checks and the hand-off views; a
-# miss in any of them fails the target. The views need no sign-off
-# output, so they are built beside the sign-off run.
+# Every stage from synthesis to GDS, the ECO stage on the routed
+# database, the whole sign-off run on the ECO stage's output, which
+# renews runs/signoff.csv, the project's own checks and the hand-off
+# views; a miss in any of them fails the target. The views need no
+# sign-off output, so they are built beside the sign-off run.
 signoff: finish
+	$(MAKE) --no-print-directory eco
 	status=0; \
 	{ $(MAKE) --no-print-directory views views-check-bad > $(BUILD)/views.log 2>&1; } & views=$$!; \
 	$(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/full || status=1; \

@@ -589,7 +589,26 @@ proc route_changed_nets { block route_args } {
     log_cmd detailed_route {*}$route_args
 }
 
-route_changed_nets $block $route_args
+# The first routing stops after 20 iterations. Markers on a fixed clock
+# net mean that a changed net cannot reach its pin past the clock wire
+# (a Metal2 short on run full5's copy, unchanged for 15 iterations), so
+# those clock nets get their old wires back, free to move, and routing
+# runs again to its end.
+set first_args [list -droute_end_iter 20]
+foreach {option value} $route_args {
+    if {$option ne "-droute_end_iter"} {
+        lappend first_args $option $value
+    }
+}
+route_changed_nets $block $first_args
+set freed_nets [rse_fixed_nets_in_report $block $::env(REPORTS_DIR)/eco_route_drc.rpt]
+if {[route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt] > 0 || [llength $freed_nets] > 0} {
+    foreach net $freed_nets {
+        rse_unfix_wire $net
+    }
+    record $changes [format "%-22s %d clock nets named by a marker" "wires freed" [llength $freed_nets]]
+    log_cmd detailed_route {*}$route_args
+}
 
 # Rerouted nets can break the antenna rule again, so repair and route
 # once more for each round that finds a violation.
@@ -600,6 +619,7 @@ while {[check_antennas] > 0 && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
     incr antenna_rounds
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+rse_drop_original_wires
 
 set markers [route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt]
 

@@ -8,8 +8,8 @@ FLOW_BUILD  ?= $(FLOW_ROOT)/build/rse
 FLOW_CONFIG  = $(FLOW_ROOT)/flow/config.mk
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/rse/base
 
-# The final layout that sign-off reads
-FINAL_RESULTS = $(FLOW_RESULTS)
+# The ECO stage's output is the final layout that sign-off reads
+FINAL_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/rse/eco
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \

@@ -5,7 +5,7 @@
 VIEWS_MK      := $(abspath $(lastword $(MAKEFILE_LIST)))
 VIEWS_ROOT    := $(abspath $(dir $(VIEWS_MK))/..)
 VIEWS_BUILD   ?= $(or $(FLOW_BUILD),$(VIEWS_ROOT)/build/rse)
-VIEWS_VARIANT ?= base
+VIEWS_VARIANT ?= eco
 VIEWS_RESULTS ?= $(VIEWS_BUILD)/results/ihp-sg13g2/rse/$(VIEWS_VARIANT)
 VIEWS_OUT     ?= $(VIEWS_ROOT)/build/views
 VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)

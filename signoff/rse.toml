@@ -8,10 +8,10 @@ design  = "design.json"
 # cfg_clk is divided from core_clk by the chip and timed with it.
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# The flow's layout is variant base; the ECO stage writes variant eco
-# (signoff run ... -D variant=eco).
+# The ECO stage writes the final layout as variant eco, from the flow's
+# own, variant base (signoff run ... -D variant=base).
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/rse/results/ihp-sg13g2/rse/base/1_2_yosys.v"
