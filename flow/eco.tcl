@@ -590,10 +590,10 @@ proc route_changed_nets { block route_args } {
 }
 
 # The first routing stops after 20 iterations. Markers on a fixed clock
-# net mean that a changed net cannot reach its pin past the clock wire
-# (a Metal2 short on run full5's copy, unchanged for 15 iterations), so
-# those clock nets get their old wires back, free to move, and routing
-# runs again to its end.
+# net mean that a changed net cannot reach its pin past the clock wire.
+# On run full5's copy one Metal2 short stayed for 20 iterations, and for
+# 64 more with the clock net's old wire back, so such a clock net (a
+# leaf net of a local tree there) loses its wire and is routed anew.
 set first_args [list -droute_end_iter 20]
 foreach {option value} $route_args {
     if {$option ne "-droute_end_iter"} {
@@ -605,8 +605,9 @@ set freed_nets [rse_fixed_nets_in_report $block $::env(REPORTS_DIR)/eco_route_dr
 if {[route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt] > 0 || [llength $freed_nets] > 0} {
     foreach net $freed_nets {
         rse_unfix_wire $net
+        odb::dbWire_destroy [$net getWire]
     }
-    record $changes [format "%-22s %d clock nets named by a marker" "wires freed" [llength $freed_nets]]
+    record $changes [format "%-22s %d clock nets named by a marker, routed anew" "wires freed" [llength $freed_nets]]
     log_cmd detailed_route {*}$route_args
 }
 
