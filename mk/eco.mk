@@ -123,7 +123,9 @@ ECO_FINAL = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.g
 
 # Rounds run while the last one changed the database and still misses a
 # limit. The result is the last round with no figure worse than before,
-# or else the input database unchanged.
+# or else the input database unchanged. A round that stops on an error
+# (routing left with markers, say) ends the rounds, and its error stands
+# in the report.
 eco:
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_WORK) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_WORK) $(ECO_LOGS)
@@ -133,8 +135,12 @@ eco:
 	$(call eco_modes,before,$(ECO_BASE)/6_final.odb,$(ECO_WORK)/before,$(ECO_BASE)/6_final.spef,)
 	round=1; input=$(ECO_WORK)/before; database=$(ECO_BASE); \
 	while [ $$round -le $(ECO_ROUNDS) ]; do \
-	    $(MAKE) --no-print-directory -C $(ECO_ROOT) eco-round ECO_ROUND=$$round ECO_INPUT=$$input \
-	        ECO_INPUT_RESULTS=$$database || exit 1; \
+	    if ! $(MAKE) --no-print-directory -C $(ECO_ROOT) eco-round ECO_ROUND=$$round ECO_INPUT=$$input \
+	        ECO_INPUT_RESULTS=$$database; then \
+	        grep -m 1 "^Error\|^\[ERROR\|^eco:" $(ECO_LOGS)/eco_$$round.log > $(ECO_WORK)/failed_$$round.txt \
+	            || echo "no error line in $(ECO_LOGS)/eco_$$round.log" > $(ECO_WORK)/failed_$$round.txt; \
+	        break; \
+	    fi; \
 	    test -f $(ECO_WORK)/round$$round/6_final.odb || break; \
 	    $(MAKE) --no-print-directory -C $(ECO_ROOT) eco-figures ECO_ROUND=$$round || exit 1; \
 	    echo $$round > $(ECO_WORK)/rounds; \
@@ -169,6 +175,9 @@ eco:
 	          cat $(ECO_WORK)/round$${round}_func.txt.cause $(ECO_WORK)/round$${round}_shift.txt.cause | sed 's/^/  /'; \
 	      else echo "Round $$round is nowhere worse than the input."; fi; \
 	  done; \
+	  for failed in $(ECO_WORK)/failed_*.txt; do \
+	      test -f $$failed || continue; \
+	      echo "$$(basename $$failed .txt | sed 's/failed_/Round /') stopped and was dropped: $$(cat $$failed)"; done; \
 	  echo "result  $$(cat $(ECO_WORK)/chosen)"; \
 	  echo; echo "run time $$(( ($$(date +%s) - $$(cat $(ECO_WORK)/start)) / 60 )) min"; \
 	} > $(ECO_REPORTS)/eco_report.txt
