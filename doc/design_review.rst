@@ -47,6 +47,14 @@ tests and runs named in the last column are listed below.
                         ``make signoff``
    run trialB           flow through global routing,         closed-up lane strip: slack and electrical figures, worst read
                         record ``runs/strip.rst``            select path of each lane
+   ``fwd7`` run         testbench, ``+test=fwd7``            7-byte forward packets at full rate, drops against missing packets
+   clock estimate       ``make clock-estimate``              tap and SRAM clock arrivals on extraction against the estimate
+                                                             that the tree step balances on
+   trials D to G        flow on copies of run full4, record  placement, tree and global route of the third closure round
+                        ``runs/full5.rst``
+   trials eco4, eco5    ``make eco`` on copies of run full4  ECO stage without and with fixed clock wires
+   run full5            ``make signoff`` in a clean clone,   every stage, sign-off, own checks and views, then the ECO round
+                        record ``runs/full5.rst``
    ==================== ==================================== ===================================================================
 
 2 Findings on the architecture plan
@@ -313,17 +321,18 @@ described in the run record of run full5.
    |      | legalization and rerouting took it to    |          | repair passes after global routing work  |                                |
    |      | -0.36 ns.                                |          | on the rerouted nets.                    |                                |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-   | R21  | ``u_ret_extractor.s3_y_bytes[1]`` to     | serious  | Hold is repaired to 0.30 ns instead of   | Hold at every corner of run    |
-   |      | ``cur[11]`` held +0.15 ns at global      |          | 0.15 ns. The estimate itself could not   | full5, and ``make              |
-   |      | route and -0.089 ns at the fast corner   |          | be brought closer: a higher clock wire   | clock-estimate`` on its        |
-   |      | after extraction. The data part is the   |          | resistance made it worse (deviation 0.19 | database.                      |
-   |      | same (0.19 ns). The loss is in the clock |          | to 0.44 ns for 1.0 to 2.2 ohm/um), and   |                                |
-   |      | part: across the 64 taps, extraction     |          | the global-route estimate deviated by    |                                |
-   |      | minus the tree's estimate has a          |          | 0.24 ns. The ECO stage, run on a copy of |                                |
-   |      | deviation of 0.104 ns and reaches        |          | full4, rerouted spine nets in its        |                                |
-   |      | 0.235 ns, and here the launch tap came   |          | detailed routing and lost 0.74 ns of     |                                |
-   |      | 0.15 ns early and the capture tap        |          | hold, so it kept its input and is not    |                                |
-   |      | 0.19 ns late.                            |          | part of ``make signoff``.                |                                |
+   | R21  | ``u_ret_extractor.s3_y_bytes[1]`` to     | serious  | The estimate could not be brought        | Hold at every corner of run    |
+   |      | ``cur[11]`` held +0.15 ns at global      |          | closer: a higher clock wire resistance   | full5 after its ECO round, and |
+   |      | route and -0.089 ns at the fast corner   |          | made it worse (deviation 0.19 to 0.44 ns | ``make clock-estimate`` on its |
+   |      | after extraction. The data part is the   |          | for 1.0 to 2.2 ohm/um), the global-route | database.                      |
+   |      | same (0.19 ns). The loss is in the clock |          | estimate deviated by 0.24 ns, and a      |                                |
+   |      | part: across the 64 taps, extraction     |          | 0.30 ns hold margin took 15,784 delay    |                                |
+   |      | minus the tree's estimate has a          |          | gates and overflowed global routing      |                                |
+   |      | deviation of 0.104 ns and reaches        |          | (trial F). The ECO stage repairs what is |                                |
+   |      | 0.235 ns, and here the launch tap came   |          | left on sign-off's extraction, with the  |                                |
+   |      | 0.15 ns early and the capture tap        |          | clock wires fixed so that its routing    |                                |
+   |      | 0.19 ns late.                            |          | cannot move the spines (trial eco5), and |                                |
+   |      |                                          |          | is a stage of ``make signoff``.          |                                |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
    | R22  | Each SRAM row hung on one buf_16 star    | serious  | Each SRAM buffer is driven from the      | Clock report at every corner   |
    |      | net from the east pin, up to 3.5 mm      |          | spine segment of its row and column, so  | and the slew item of run       |

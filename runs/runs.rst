@@ -32,13 +32,30 @@ design area including macros, and cells are placed instances without fill.
    C2     802e764, closed, flush row  tree       -3.18    -673.5    n/a      no conv. n/a   n/a         n/a
    full4  e1203b3, clean clone        global rt  -0.36    -2.51     +0.119   0        n/a   3.293       119,989
    full4  e1203b3, clean clone        sign-off   -0.202   -2.749    -0.089   0        0     3.294       120,215
+   D      working tree, gain buffers  placement  -1.38    -297.9    n/a      n/a      n/a   n/a         n/a
+   E      working tree, buf_4 repeat. placement  -0.74    -17.6     n/a      n/a      n/a   n/a         n/a
+   F      full4 place, hold to 0.30   global rt  failed   n/a       n/a      23       n/a   n/a         n/a
+   G      full4 tree, repair passes   global rt  +0.001   n/a       +0.150   0        n/a   n/a         n/a
+   eco4   full4 routed, e1297a3 ECO   ECO round  -0.151   -0.461    -0.833   n/a      n/a   n/a         n/a
+   eco5   full4 routed, bbac26f ECO   ECO round  +0.045   0         +0.034   n/a      n/a   n/a         n/a
+   full5  0b5a11f, clean clone        global rt  0.000    n/a       +0.150   0        n/a   3.289       n/a
+   full5  0b5a11f, clean clone        sign-off   -0.146   -0.583    -0.052   0        0     3.289       119,859
+   full5  ECO round of 38a3dab        ECO round  failed   n/a       n/a      n/a      n/a   n/a         n/a
    ====== =========================== ========== ======== ========= ======== ======== ===== =========== =========
 
 Sign-off rows give the worst setup and hold slack of any mode at any
 corner from the sign-off run and its total negative slack of that mode
-(records ``route1.rst``, ``full1.rst``, ``full2.rst``, ``full3.rst`` and ``full4.rst``). The grt2 row holds the
+(records ``route1.rst``, ``full1.rst``, ``full2.rst``, ``full3.rst``, ``full4.rst`` and ``full5.rst``). The grt2 row holds the
 flow's own metrics at the end of global routing (``grt2.rst``). Overflow is that of global
 routing, DRC the sign-off drc group.
+
+Rows D to G, eco4 and eco5 are the trials of the third closure round, and
+the full5 rows its run (record ``full5.rst``). D and E give the flow's STA
+on the legal placement, F overflowed at its first global route, G gives
+the flow's own figures at the end of global routing, and the ECO rows the
+ECO stage's own STA of its round on that round's extraction (eco4 kept
+its input). The ECO round on full5 stopped in detailed routing and gave
+no database.
 
 Rows A, B and C2 are the lane strip trials (record ``strip.rst``): A's
 figures are the flow's own at the end of global routing, C2's those of the
