@@ -282,22 +282,12 @@ proc legalize_changed_cells { block } {
 
     # Rows of changed cells
     set changed [dict create]
-    set padded {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $::cells_before $name]
             && [lindex [dict get $::cells_before $name] 0] eq [[$inst getMaster] getName]} { continue }
         lassign [$inst getLocation] x y
         dict lappend changed $y $x
-        lappend padded [get_cells $name]
-    }
-
-    # Changed cells keep a site free on either side. On run full5's copy
-    # a new buffer placed hard against the locked cells of a local clock
-    # tree left two Metal2 shorts that routing could not clear, with the
-    # clock wire fixed, freed or routed anew.
-    if {[llength $padded] > 0} {
-        set_placement_padding -instances $padded -left 1 -right 1
     }
 
     set locked {}
@@ -342,9 +332,6 @@ proc legalize_changed_cells { block } {
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
-    }
-    if {[llength $padded] > 0} {
-        set_placement_padding -instances $padded -left 0 -right 0
     }
     check_placement -verbose
     record $::changes [format "%-22s %d cells free around changed ones, %d resizes undone" \
