@@ -243,13 +243,28 @@ a leaf net of a local clock tree:
 A first attempt gave the clock net its old wire back and routed on for
 64 iterations, a second (commit 38a3dab) took the clock net's wire away
 so that it was routed anew; both kept the same two shorts, so the
-conflict is at the pins of the repair's new cell and the clock net's
-sinks, not in the fixed wire. Both attempts were stopped by hand once the
-count had stayed at two for more than 15 iterations, and the round gave
-no routed database, so the ECO stage has no figure on run full5. Since
-then a round that stops on an error is dropped with its error in the
-stage's report, and the input is kept, so that ``make signoff`` goes on
-to sign off the input (checked with a bad setting, below).
+conflict lies at the pins of the repair's new cell and the clock net's
+sinks, not in the fixed wire. Both were stopped by hand once the count
+had stayed at two for more than 15 iterations. A third attempt (commit
+aa22f23) kept a free site on either side of every changed cell while it
+was legalized. It left four such shorts, two at a new net and two at an
+existing signal net, each against a local clock tree's leaf net, after
+20 iterations and 64 more with both clock nets routed anew, and its
+antenna round left unrouted nets. The padding was taken out again.
+
+Since commit cfab553 a round that stops on an error is dropped with its
+error in the stage's report and the input is kept. The third attempt ran
+that way to its end in 33 minutes and returned the input unchanged:
+
+.. code-block:: text
+
+   Round 1 stopped and was dropped: Error: eco.tcl, 645 eco: the design has unrouted nets
+   result  input
+
+So the ECO stage has no routed figure on run full5, and its layout stays
+the flow's own. The cause of the shorts, a pin access between a cell that
+the ECO placed or kept and the sinks of a locked local clock tree, has
+not been traced further.
 
 6 Own checks and views
 ======================
@@ -310,7 +325,8 @@ at every port group (646 arcs).
 The misses of run full5 are small and local: 7 setup endpoints
 (-0.146 ns) on one crossbar path group, 11 hold endpoints (-0.052 ns) at
 bank 7's write data, and one net 0.4 ps over the slew limit. The ECO
-stage repairs all three on global routes but did not route its round on
-full5's database. Its legalization now keeps a free site around each
-changed cell, which has not yet run, and the one ``make signoff`` from a
-clean checkout with the ECO stage inside it is still to be made.
+stage repairs all three on global routes, but in three attempts its
+routing left Metal2 shorts between signal nets and local clock leaf nets
+next to the cells it locks, so it returned full5's layout unchanged. The
+one ``make signoff`` from a clean checkout with the ECO stage inside it
+is still to be made once those shorts are understood.

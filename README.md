@@ -209,10 +209,13 @@ Closed:
   fixed for its routing and the cells on clock nets locked (trial eco4,
   without that, rerouted the spines and lost 0.74 ns of hold and kept its
   input).
+- A round of the ECO stage that stops on an error is dropped with its
+  error in the stage's report and the input kept, so `make signoff` goes
+  on to sign off the input; the third attempt on full5 ran that way.
 - CI runs the flow through global placement only, with the function
   checks beside it (rehearsed on cfab553 from a clean clone with an empty
-  HOME; later commits change the ECO stage's legalization and records
-  only).
+  HOME: passed; later commits change the ECO stage's legalization, which
+  CI does not run, and records only).
 
 Open, with the reason (each miss stands in `signoff/pending`):
 
@@ -223,9 +226,11 @@ Open, with the reason (each miss stands in `signoff/pending`):
   ECO round on full5 repaired all three on the global routes of the nets
   it changed (+0.150 ns setup, +0.046 ns hold, no slew pin), but its
   detailed routing kept two Metal2 shorts between one new net and a local
-  clock tree's leaf net through 20 iterations and 64 more, so it gave no
-  layout. Cells that the ECO stage changes now keep a free site on either
-  side while they are legalized; that change has not yet run.
+  clock tree's leaf net through 20 iterations and 64 more, with the clock
+  wire fixed, given back and routed anew. A third attempt with a free
+  site around every changed cell left four such shorts, and the stage
+  returned the input unchanged (`runs/full5.rst`, section 5). The cause
+  has not been traced further.
 - The one `make signoff` from a clean checkout with the ECO stage inside
   it has not been run; run full5 was made before the stage joined the
   target.
