@@ -264,7 +264,7 @@ that way to its end in 33 minutes and returned the input unchanged:
 So the ECO stage has no routed figure on run full5, and its layout stays
 the flow's own. In full5's layout the first short lies in a 2.4 um gap
 between a flip-flop (``u_crossbar.fwd_entry[0][508]``) and an a21oi, and
-the second attempt's third and fourth shorts beside an inverter of net
+the third attempt's other two shorts beside an inverter of net
 ``_120350_``, where the ECO's legalization had room to place or move
 cells. The ECO's own database was not kept, so which cell took each gap,
 and why the router could not move either net, has not been read.
