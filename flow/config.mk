@@ -113,6 +113,17 @@ export RSE_HALO_X = 20
 export RSE_HALO_Y = 6
 
 # ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+# Sign-off's slow and fast parasitics are its typical extraction with the
+# capacitance unit scaled by these factors. The estimates after global
+# routing (layer_rc.tcl) and the ECO stage scale the layers' capacitance
+# alike.
+export RSE_SLOW_CAP = 1.12
+export RSE_FAST_CAP = 0.88
+
+# ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 

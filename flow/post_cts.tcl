@@ -23,6 +23,8 @@ clock_balance
 # which exists only once the tree is built. The SDC is read again for
 # that, and the stock repair after the tree is skipped in its favour.
 read_sdc $::env(RSE_SDC)
+source [file join [file dirname [file normalize [info script]]] sram_hold.tcl]
+rse_sram_hold_margin
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------

@@ -47,6 +47,24 @@ set_global_routing_layer_adjustment Metal5 0.05
 set ::env(SLEW_MARGIN) 45
 set ::env(CAP_MARGIN)  20
 
+# The setup repair after global routing removes no buffer, since no
+# design repair with the margins above follows it. In run full5 it
+# took out the buf_1 that placement had put after the nand3_1 _253376_,
+# which then drove 421 um of wire to its one load alone and read
+# 1.0004 ns of slew after extraction, the run's only slew miss.
+set ::env(SKIP_BUFFER_REMOVAL) 1
+
+# The repair after global routing aims 0.15 ns over the setup limit. In
+# run full5 it left the crossbar's path from bb_valid to bank 0's write
+# data at 0.000 ns on its estimate, which read -0.146 ns after extraction
+# (7 endpoints), so any error of the estimate became a miss. The repair
+# after the tree keeps the flow's margin of 0.0 ns.
+set ::env(SETUP_SLACK_MARGIN) 0.15
+
+# The repairs see the SRAM clock pins with a further hold margin.
+source [file join [file dirname [file normalize [info script]]] sram_hold.tcl]
+rse_sram_hold_margin
+
 # ----------------------------------------------------------------------
 # Lane groups
 # ----------------------------------------------------------------------
