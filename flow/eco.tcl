@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [file normalize [info script]]] eco_util.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_wires.tcl]
 
 set changes_file $::env(ECO_CHANGES)
 set changes [open $changes_file w]
@@ -194,6 +195,10 @@ foreach name [dict keys $held_nets] {
 }
 record $changes [format "%-22s %d cells on clock nets locked in place" "clock sinks" [dict size $locked_sinks]]
 
+set clock_segments [rse_clock_metal2_segments $block [dict keys $held_nets]]
+record $changes [format "%-22s %d vertical tracks, %d horizontal segments" "clock Metal2 wires" \
+    [dict size [lindex $clock_segments 0]] [llength [lindex $clock_segments 1]]]
+
 proc restore_clock_sinks {} {
     set restored 0
     dict for {name entry} $::locked_sinks {
@@ -330,12 +335,13 @@ proc legalize_changed_cells { block } {
     if {$undone > 0} {
         log_cmd detailed_placement
     }
+    set cleared [rse_clear_clock_tracks $block]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
-    record $::changes [format "%-22s %d cells free around changed ones, %d resizes undone" \
-        "legalized" $freed $undone]
+    record $::changes [format "%-22s %d cells free around changed ones, %d resizes undone, %d moved off clock tracks" \
+        "legalized" $freed $undone $cleared]
 }
 
 # Global-route parasitics for the changed nets, extraction for the rest.
@@ -441,6 +447,63 @@ legalize_changed_cells $block
 log_cmd global_route -end_incremental
 time_changed_nets $block "design rules"
 
+# Changed nets whose slew on their global route lies within the margin of
+# the limit get their driver sized up one step within its footprint, or
+# a buf_4 beside a driver of the one size. The design repair above works
+# at the limit itself on Steiner estimates: on run full5's copy it left a
+# buf_1 (fanout64333) driving nine loads, which read 1.022 to 1.026 ns at
+# the slow corner once routed and extracted, where the global route had
+# shown no pin over the limit. The margin is the one that the repair
+# after global routing uses in the flow (ECO_SLEW_MARGIN).
+set slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set slew_buffers 0
+
+proc size_up_slow_changed { block } {
+    set drivers [dict create]
+    foreach name [changed_nets $block] {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} { continue }
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects $net] {
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} { set worst $slew }
+        }
+        if {$worst <= $::slew_limit} { continue }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] [list [get_cells -of_objects $driver] $net]
+        }
+    }
+    set sized 0
+    set buffered 0
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {name entry} $drivers {
+        lassign $entry cell net
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst isDoNotTouch] || [$inst getPlacementStatus] eq "LOCKED"} { continue }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} { continue }
+        set stronger ""
+        foreach size [list [expr {$drive * 2}] [expr {$drive * 4}]] {
+            if {[get_lib_cells -quiet */${stem}$size] ne ""} {
+                set stronger [lindex [get_lib_cells */${stem}$size] 0]
+                break
+            }
+        }
+        if {$stronger ne ""} {
+            replace_cell $cell $stronger
+            incr sized
+        } else {
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -net $net \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_slew_buffer_$::slew_buffers
+            incr ::slew_buffers
+            incr buffered
+        }
+    }
+    return [list [dict size $drivers] $sized $buffered]
+}
+
 # Setup and hold on global routes. Each net that the resizer changes is
 # routed again by the incremental global router and timed from that
 # route. Buffer removal merges two nets' routes and stops with GRT-0703,
@@ -459,6 +522,10 @@ while {1} {
 
     log_cmd repair_timing -hold -hold_margin $hold_margin \
         -setup_margin $setup_margin -match_cell_footprint -verbose
+
+    lassign [size_up_slow_changed $block] found sized buffered
+    record $changes [format "%-22s %d drivers of changed nets over %.3f ns, %d sized up, %d buffered" \
+        "slew $pass" $found $slew_limit $sized $buffered]
 
     foreach corner $::env(CORNERS) {
         record $changes [format "%-22s setup %8.3f ns  hold %8.3f ns" \
@@ -544,9 +611,23 @@ if {$clock_changed > 0} {
 # Routing
 # ----------------------------------------------------------------------
 
+# The repaired, unrouted database is kept under the build folder, so that
+# routing can be taken up again from it, and a round that fails keeps its
+# routed database and the router's marker report beside it.
+set keep_dir $::env(ECO_KEEP_DIR)
+file mkdir $keep_dir
+log_cmd write_db [file join $keep_dir eco_repaired.odb]
+
+proc fail_round { message } {
+    log_cmd write_db [file join $::keep_dir eco_failed.odb]
+    foreach report [list $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(REPORTS_DIR)/eco_antennas.log] {
+        if {[file exists $report]} { file copy -force $report $::keep_dir }
+    }
+    error $message
+}
+
 # Held clock wires are fixed, so that detailed routing routes around
 # them instead of rerouting the spines and trees.
-source [file join [file dirname [file normalize [info script]]] eco_wires.tcl]
 set fixed_wires 0
 foreach name [dict keys $held_nets] {
     incr fixed_wires [rse_fix_wire [$block findNet $name]]
@@ -628,13 +709,13 @@ record $changes [format "%-22s %d" "router violations" $markers]
 record $changes [format "%-22s %d nets after %d repair rounds" "antenna violations" $antenna_nets $antenna_rounds]
 
 if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
+    fail_round "eco: the design has unrouted nets"
 }
 if {$markers > 0} {
-    error "eco: detailed routing left $markers violations"
+    fail_round "eco: detailed routing left $markers violations"
 }
 if {$antenna_nets > 0} {
-    error "eco: $antenna_nets nets break the antenna rule"
+    fail_round "eco: $antenna_nets nets break the antenna rule"
 }
 
 # ----------------------------------------------------------------------
@@ -644,6 +725,7 @@ if {$antenna_nets > 0} {
 dict for {name entry} $locked_sinks {
     [lindex $entry 0] setPlacementStatus PLACED
 }
+record $changes [format "%-22s %d" "track blockages removed" [rse_remove_track_blockages]]
 
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement

@@ -27,6 +27,12 @@ ECO_LOGS    = $(ECO_BUILD)/logs/ihp-sg13g2/rse/$(ECO_VARIANT)
 # 0.10 ns and 0.03 ns hold with room.
 ECO_SETUP_MARGIN   ?= 0.10
 ECO_HOLD_MARGIN    ?= 0.03
+
+# Changed nets are kept this far (percent) under the slew limit on their
+# global routes, as the repair after global routing keeps every net in
+# the flow (pre_global_route.tcl). The limit is the constraints' one.
+ECO_SLEW_MARGIN    ?= 45
+ECO_SLEW_LIMIT     ?= $(shell sed -n 's/^set_max_transition \([0-9.]*\) .*/\1/p' $(ECO_ROOT)/constraints/rse_func.sdc)
 ECO_ANTENNA_ROUNDS ?= 3
 
 # Repair passes within a round, each closed by legalization and a global
@@ -46,10 +52,11 @@ ECO_MAX_DISPLACEMENT ?= 20
 # ----------------------------------------------------------------------
 
 # Sign-off's slow and fast parasitics are its typical extraction with
-# the capacitance unit scaled, resistance unchanged. The flow's own
-# 6_final.spef is that typical extraction, from the same rules file.
-ECO_SLOW_CAP = 1.12
-ECO_FAST_CAP = 0.88
+# the capacitance unit scaled, resistance unchanged (config.mk). The
+# flow's own 6_final.spef is that typical extraction, from the same
+# rules file.
+ECO_SLOW_CAP = $(shell sed -n 's/^export RSE_SLOW_CAP *= *//p' $(ECO_ROOT)/flow/config.mk)
+ECO_FAST_CAP = $(shell sed -n 's/^export RSE_FAST_CAP *= *//p' $(ECO_ROOT)/flow/config.mk)
 
 # Typical SPEF in, slow and fast copies out: typical, output prefix
 define eco_corner_spefs
@@ -115,7 +122,7 @@ endef
 
 ECO_FINAL = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds
 
-.PHONY: eco eco-round eco-figures eco-check-bad
+.PHONY: eco eco-round eco-figures eco-check-bad eco-probe eco-track-check
 
 # ----------------------------------------------------------------------
 # ECO stage
@@ -125,7 +132,7 @@ ECO_FINAL = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.g
 # limit. The result is the last round with no figure worse than before,
 # or else the input database unchanged. A round that stops on an error
 # (routing left with markers, say) ends the rounds, and its error stands
-# in the report.
+# in the report; its databases stay in kept_N for make eco-probe.
 eco:
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_WORK) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_WORK) $(ECO_LOGS)
@@ -199,8 +206,10 @@ eco-round:
 	ECO_SPEF_SLOW=$(ECO_INPUT)_slow.spef ECO_SPEF_FAST=$(ECO_INPUT)_fast.spef \
 	ECO_SLOW_CAP=$(ECO_SLOW_CAP) ECO_FAST_CAP=$(ECO_FAST_CAP) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
 	ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) \
 	ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	ECO_KEEP_DIR=$(ECO_WORK)/kept_$(ECO_ROUND) \
 	    $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(ECO_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_$(ECO_ROUND) > /dev/null \
 	    || { tail -n 30 $(ECO_LOGS)/eco_$(ECO_ROUND).log; exit 1; }
 	if ! grep -q '^status  *copy' $(ECO_WORK)/changes_$(ECO_ROUND).txt; then \
@@ -216,6 +225,35 @@ eco-figures:
 	$(call eco_corner_spefs,$(ECO_ROUND_DIR)/6_final.spef,$(ECO_ROUND_DIR))
 	$(call eco_modes,round$(ECO_ROUND),$(ECO_ROUND_DIR)/6_final.odb,$(ECO_ROUND_DIR),$(ECO_ROUND_DIR)/6_final.spef,$(ECO_WORK)/changed_nets_$(ECO_ROUND).txt)
 	$(call eco_worse,$(ECO_WORK),round$(ECO_ROUND),$(ECO_WORK)/round$(ECO_ROUND)_worse.txt)
+
+# ----------------------------------------------------------------------
+# A failed round opened
+# ----------------------------------------------------------------------
+
+# Each round keeps its repaired database before routing, and a round that
+# fails keeps its routed database and marker report, in kept_N of the
+# ECO's work folder. The probe lists each marker's neighbourhood against
+# the round's input.
+ECO_PROBE_ROUND ?= 1
+ECO_PROBE_INPUT ?= $(ECO_BASE)/6_final.odb
+
+eco-probe:
+	test -f $(ECO_WORK)/kept_$(ECO_PROBE_ROUND)/eco_failed.odb || { echo "eco: round $(ECO_PROBE_ROUND) kept no failed database"; exit 1; }
+	ECO_PROBE_ODB=$(ECO_WORK)/kept_$(ECO_PROBE_ROUND)/eco_failed.odb ECO_PROBE_BASE=$(ECO_PROBE_INPUT) \
+	ECO_PROBE_DRC=$(ECO_WORK)/kept_$(ECO_PROBE_ROUND)/eco_route_drc.rpt \
+	    openroad -no_init -exit $(ECO_ROOT)/flow/eco_probe.tcl > $(ECO_WORK)/kept_$(ECO_PROBE_ROUND)/probe.log 2>&1 \
+	    || { tail -n 20 $(ECO_WORK)/kept_$(ECO_PROBE_ROUND)/probe.log; exit 1; }
+	grep -v '^\[INFO' $(ECO_WORK)/kept_$(ECO_PROBE_ROUND)/probe.log | tee $(ECO_WORK)/kept_$(ECO_PROBE_ROUND)/probe.txt
+
+# The stage's clock-track move on a kept repaired database: with
+# ECO_TRACK_EXPECT=found it must find a cell, as on the round that shorted.
+ECO_TRACK_ODB    ?= $(ECO_WORK)/kept_$(ECO_PROBE_ROUND)/eco_repaired.odb
+ECO_TRACK_EXPECT ?=
+
+eco-track-check:
+	set -o pipefail; ECO_TRACK_ODB=$(ECO_TRACK_ODB) ECO_TRACK_BASE=$(ECO_PROBE_INPUT) ECO_TRACK_EXPECT=$(ECO_TRACK_EXPECT) \
+	    openroad -no_init -exit $(ECO_ROOT)/flow/eco_track_check.tcl 2>&1 \
+	    | grep -E '^(clock|cells|Error|eco_track)'
 
 # ----------------------------------------------------------------------
 # Gates on bad inputs
