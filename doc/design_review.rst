@@ -55,6 +55,14 @@ tests and runs named in the last column are listed below.
    trials eco4, eco5    ``make eco`` on copies of run full4  ECO stage without and with fixed clock wires
    run full5            ``make signoff`` in a clean clone,   every stage, sign-off, own checks and views, then the ECO round
                         record ``runs/full5.rst``
+   trials eco6 to eco8  ``make eco`` on copies of run full5, ECO round kept for reading, then with the clock-track move, then
+                        record ``runs/full6.rst``            with the slew margin on changed nets
+   ECO probes           ``make eco-probe``,                  each router marker's neighbourhood in a kept round; the clock-track
+                        ``make eco-track-check``             search on a kept repaired database
+   trial H              tree and global route on a copy of   scaled layer capacitance, setup margin after global routing, no
+                        run full5, record ``runs/full6.rst`` buffer removal there, SRAM hold margin
+   run full6            ``make signoff`` in a clean clone,   every stage with the ECO stage inside, sign-off, own checks, views
+                        record ``runs/full6.rst``
    ==================== ==================================== ===================================================================
 
 2 Findings on the architecture plan
@@ -356,3 +364,63 @@ described in the run record of run full5.
    |      | placing at 10, so it cannot be repeated  |          | configuration for every stage, and the   |                                |
    |      | exactly.                                 |          | ECO stage reads it from there.           |                                |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+7 Findings on run full5
+=======================
+
+Run full5 passed every sign-off group but slack and the electrical rules,
+and the ECO stage could not route its round on it. Reading its reports
+and the ECO round's kept database gave the faults below. The trials and
+the run that cover them are described in the run record of run full6.
+
+.. table:: Findings on run full5
+
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | Ref  | Failing case                             | Severity | Fix                                      | Covered by                     |
+   +======+==========================================+==========+==========================================+================================+
+   | R26  | The ECO round on full5's copy left two   | serious  | A cell that legalization puts where a    | Trial eco6 (the shorts and the |
+   |      | Metal2 shorts at (3310.0, 890.3) um      |          | signal pin has no Metal2 track free of   | kept database), the track      |
+   |      | between ``net64326`` and the held leaf   |          | held clock wires is moved again under a  | check on it (finds that cell,  |
+   |      | net ``clknet_5_9__leaf_``                |          | placement blockage, before any of its    | and fails on the fixed round's |
+   |      | ``clock_tap_north_`` ``lower_3400_out``; |          | nets is routed. Changed nets are kept    | database when told to find     |
+   |      | routed anew, the clock net stayed        |          | 45% under the slew limit on their global | one), trials eco7 and eco8 on  |
+   |      | unrouted. The kept database shows a new  |          | routes, as in the flow's repair after    | full5's copy, and the ECO      |
+   |      | buf_1 (``fanout64326``) in a 2.4 um gap  |          | global routing: without it the next      | round of run full6.            |
+   |      | beside a locked flip-flop, under that    |          | round routed clean but left 9 slew pins  |                                |
+   |      | net's Metal2 wire: its input pin is      |          | at 1.022 to 1.026 ns on one buf_1 net    |                                |
+   |      | crossed by one Metal2 track, the clock   |          | that the design repair had aimed at the  |                                |
+   |      | wire's, so its only access point shorted |          | limit itself.                            |                                |
+   |      | it.                                      |          |                                          |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | R27  | ``u_crossbar.bb_valid`` to bank 0's      | serious  | The estimates after global routing scale | Trial H and func setup at slow |
+   |      | ``wdata_q[59]`` read 0.000 ns on the     |          | each corner's layer capacitance as       | in run full6, with the         |
+   |      | global route and -0.146 ns extracted (7  |          | sign-off scales its extraction (x1.12    | crossbar's worst paths in its  |
+   |      | endpoints). The flow timed the slow      |          | slow, x0.88 fast), and the repair after  | record.                        |
+   |      | corner with typical wire capacitance,    |          | global routing aims 0.15 ns over the     |                                |
+   |      | while sign-off's slow extraction is its  |          | setup limit, the error measured on this  |                                |
+   |      | typical one x1.12; the path's long buf_2 |          | path. A registered copy of ``bb_valid``  |                                |
+   |      | repeater nets (138 to 146 fF) carry most |          | for each bank was not made: its own net  |                                |
+   |      | of the difference, and the launch tap    |          | is the first of four long nets on the    |                                |
+   |      | arrives 0.148 ns after the capture tap.  |          | path, and the other three carry the      |                                |
+   |      |                                          |          | grant logic's inner signals across the   |                                |
+   |      |                                          |          | crossbar, which a copy does not shorten. |                                |
+   |      |                                          |          | The RTL stays as frozen.                 |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | R28  | Bank 7's ``wdata_q[51]`` to its macro's  | serious  | The repairs after the tree and after     | Hold at every corner in both   |
+   |      | ``A_DIN[51]`` held +0.150 ns at global   |          | global routing see the SRAM clock pins   | modes in run full6.            |
+   |      | route and -0.052 ns at the fast corner   |          | with 0.20 ns more hold uncertainty, the  |                                |
+   |      | after extraction (11 endpoints). The     |          | error measured here; the constraints are |                                |
+   |      | register sits 900 um (Manhattan) from    |          | not changed. Clocking each bank's        |                                |
+   |      | its macro pin, on a north tap, while the |          | registers from their macro's branch was  |                                |
+   |      | macro's clock comes from a south spine,  |          | not done: the registers lie 40 to 1,500  |                                |
+   |      | and the fast estimate took typical wire  |          | um from their macros (full5), so that    |                                |
+   |      | capacitance where sign-off takes x0.88.  |          | branch would have to reach them.         |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | R29  | nand3_1 ``_253376_`` read 1.0004 ns of   | minor    | The setup repair after global routing    | Electrical group of run full6. |
+   |      | slew at the slow corner. The setup       |          | removes no buffer.                       |                                |
+   |      | repair after global routing had removed  |          |                                          |                                |
+   |      | the buf_1 that placement put after it,   |          |                                          |                                |
+   |      | so it drove 421 um of wire to its one    |          |                                          |                                |
+   |      | load, and no design repair followed.     |          |                                          |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+

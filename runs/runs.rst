@@ -41,6 +41,10 @@ design area including macros, and cells are placed instances without fill.
    full5  0b5a11f, clean clone        global rt  0.000    n/a       +0.150   0        n/a   3.289       n/a
    full5  0b5a11f, clean clone        sign-off   -0.146   -0.583    -0.052   0        0     3.289       119,859
    full5  ECO round of 38a3dab        ECO round  failed   n/a       n/a      n/a      n/a   n/a         n/a
+   eco6   full5 routed, 85ce55f ECO   ECO round  failed   n/a       n/a      n/a      n/a   n/a         n/a
+   eco7   full5 routed, track move    ECO round  +0.150   0         +0.046   n/a      n/a   n/a         n/a
+   eco8   full5 routed, 7d99d99 ECO   ECO round  +0.150   0         +0.046   n/a      n/a   n/a         n/a
+   H      full5 place, 1f71421 flow   global rt  -0.107   n/a       +0.150   0        n/a   3.311       121,134
    ====== =========================== ========== ======== ========= ======== ======== ===== =========== =========
 
 Sign-off rows give the worst setup and hold slack of any mode at any
@@ -56,6 +60,15 @@ the flow's own figures at the end of global routing, and the ECO rows the
 ECO stage's own STA of its round on that round's extraction (eco4 kept
 its input). The ECO round on full5 stopped in detailed routing and gave
 no database.
+
+Rows eco6 to eco8 and H are the trials of the fourth closure round
+(record ``full6.rst``). eco6 kept its failed round for reading (two
+Metal2 shorts against a held clock net, then the clock net unrouted);
+eco7 routed clean but was dropped for 9 slew pins at up to 1.026 ns;
+eco8 routed clean and was nowhere worse than its input. Their figures are
+the ECO stage's own STA on the round's extraction. H gives the flow's own
+figures at the end of global routing, on estimates scaled as sign-off's
+extraction (x1.12 at slow), which full5's global-route row was not.
 
 Rows A, B and C2 are the lane strip trials (record ``strip.rst``): A's
 figures are the flow's own at the end of global routing, C2's those of the
