@@ -20,9 +20,11 @@ TopMetal2 over the block is left to the chip.
 Where these notes say that the chip must do something, the block's timing
 and function rest on it. Section 11 collects these assumptions.
 
-Figures marked with a run name (run full1) come from that run's database
-and records and will change with the closure runs. The others are fixed by
-the specification, the constraints or the floorplan scripts.
+Figures marked release1 come from the database and records of release
+1.0's release run, release1, which is run full6: ``make signoff`` of
+commit 5b2c725 in a clean clone, signed off (SIGNOFF PASS). The others are
+fixed by the specification, the constraints or the floorplan scripts, and
+were read back from release1's abstract where this says so.
 
 1.1 Outline
 -----------
@@ -39,7 +41,7 @@ for the frozen RTL, macros included, at a ratio of about 3:1.
                              south-west corner
    core                      4017.6 um x 1341.9 um, from (10.08, 11.34) um
    layers used               Metal1 to TopMetal1
-   placed standard cells     113,614, of which 84,407 logic (run full1)
+   placed standard cells     121,334, of which 84,407 logic (release1)
    SRAMs                     8 x RM_IHPSG13_1P_512x64_c2_bm_bist,
                              1 x RM_IHPSG13_2P_512x16_c2_bm_bist
    ========================= ==============================================
@@ -108,6 +110,9 @@ from west to east along the whole edge, and each K flag stands next to the
 byte that it marks. The lane's input flip-flops are placed within 100 um of
 their pins, on a short tree rooted at the clock pin in the middle of the
 group. The chip must bring the PHY's pins to the block in this order.
+Read back from release1's abstract (``rse.lef``), every lane group holds
+its 19 pins on Metal2 at a pitch of 4.8 um over the spans above, with
+rx_clk0 to rx_clk3 at 512.16, 1516.80, 2520.96 and 3525.60 um.
 
 2.3 Other pins
 --------------
@@ -173,8 +178,11 @@ below.
    length           y = 11.1 um to 1353.5 um, the height of the core
    ================ =================================================
 
-The chip's TopMetal2 straps cross the block's straps and join them with
-TopVia2 at every crossing of the same net.
+Release1's abstract holds these straps as they are given: 53 a net,
+3.2 um wide at a pitch of 75.6 um, the first VSS at 28.98 um and the
+first VDD at 66.78 um, from y = 10.7 or 11.1 um to 1353.5 um. The chip's
+TopMetal2 straps cross the block's straps and join them with TopVia2 at
+every crossing of the same net.
 
 4.2 IR drop
 -----------
@@ -183,7 +191,8 @@ The block's static IR drop is judged with its supply fed at the crossings of
 its TopMetal1 straps with the chip's TopMetal2 straps. The chip is assumed
 to run its TopMetal2 straps across the block from west to east, each net
 every 200 um, VDD at y = 50 um + k x 200 um and VSS at y = 150 um +
-k x 200 um. This gives 371 feed points a net on a grid of 75.6 um by 200 um,
+k x 200 um. This gives 371 feed points a net on a grid of 75.6 um by 200 um (the
+sign-off configuration's sources, as release1's IR check used them),
 and no point of the core is more than about 107 um from a feed point of
 either net. The feed points stand in the sign-off configuration, and ``make
 power-sources`` lists them for the current floorplan. A coarser chip grid
@@ -195,7 +204,8 @@ chip and the block, whose drops add. The block takes 0.5% of it, about four
 times its measured drop, and the chip's grid from the pads to the feed
 points has the remaining 2.0%. The block's sign-off bar stays at 2.5%, so
 its share is held by the measured figure below, taken by the sign-off's IR
-check at the power of its workload run.
+check at the power of its workload run. In release1 the VDD rail drops
+0.126% (1.51 mV).
 
 .. table:: Static IR drop of the block
 
@@ -204,8 +214,8 @@ check at the power of its workload run.
    ========================== ===============================
    block's share              0.5% (6 mV) a rail
    chip's share               2.0% (24 mV) a rail
-   measured, worst rail       0.13% (1.56 mV) (run full1)
-   block power, func workload 168.4 mW (run full1)
+   measured, worst rail       0.186% (2.23 mV, VSS) (release1)
+   block power, func workload 171.0 mW (release1)
    ========================== ===============================
 
 5 Clocks
@@ -230,26 +240,27 @@ edge, and every one is propagated inside the block from its own pin.
    ================ ===== =========== ===================================================
 
 The insertion delays from each clock pin to the block's registers are
-given below at the slow corner (run full1). The port budgets of section 9
+given below at the slow corner (release1). The port budgets of section 9
 count from the mean, so a chip register that faces a port is clocked for
 the block's mean insertion. At the typical and fast corners core_clk's
-insertion is at most 2.008 ns and 1.498 ns.
+insertion is at most 1.726 ns and 1.317 ns.
 
-.. table:: Insertion delay at the slow corner (run full1)
+.. table:: Insertion delay at the slow corner (release1)
 
    ============ ========== =========== ========== ========== ======================
    Clock        Min (ns)   Mean (ns)   Max (ns)   Skew (ns)  Limit, skew / insertion
    ============ ========== =========== ========== ========== ======================
-   core_clk     2.401      2.552       2.891      0.490      0.6 / 2.7 ns
-   cfg_clk      2.375      2.385       2.395      0.021      matched to core_clk
-   rx_clk0      1.101      1.185       1.275      0.174      0.5 / 1.5 ns
-   rx_clk1      1.168      1.246       1.343      0.174      0.5 / 1.5 ns
-   rx_clk2      1.135      1.237       1.410      0.275      0.5 / 1.5 ns
-   rx_clk3      1.006      1.162       1.306      0.301      0.5 / 1.5 ns
+   core_clk     1.938      2.122       2.410      0.473      0.6 / 2.7 ns
+   cfg_clk      2.178      2.185       2.194      0.016      matched to core_clk
+   rx_clk0      0.942      1.024       1.073      0.131      0.5 / 1.5 ns
+   rx_clk1      0.922      1.028       1.097      0.175      0.5 / 1.5 ns
+   rx_clk2      0.916      1.011       1.059      0.143      0.5 / 1.5 ns
+   rx_clk3      0.999      1.045       1.138      0.139      0.5 / 1.5 ns
    ============ ========== =========== ========== ========== ======================
 
-The core_clk maximum of 2.891 ns is over the specification's 2.7 ns and is
-one of the misses of run full1.
+Every figure is within its limit at every corner in both modes (``make
+clock-report``). The SRAM clocks come 0.312 to 0.495 ns ahead of their
+registers at the slow corner.
 
 5.2 cfg_clk phase
 -----------------
@@ -262,24 +273,24 @@ coinciding rising edges reach the two pins together. Which of two successive
 core_clk edges cfg_clk follows does not matter.
 
 Inside the block a delay at the cfg_clk root matches its insertion to that
-of core_clk within 0.3 ns (cfg_clk 0.167 ns ahead at the slow corner, run
-full1). An offset of the two edges at the pins is taken from the slack of
+of core_clk within 0.3 ns (cfg_clk 0.063 ns behind at the slow corner,
+release1). An offset of the two edges at the pins is taken from the slack of
 the paths between the clocks. The window below is the offset that those
-paths absorb (``make views``, run full1). A late cfg_clk edge takes hold
+paths absorb (``make views``, release1). A late cfg_clk edge takes hold
 slack from core_clk to cfg_clk and setup slack from cfg_clk to core_clk, and
 an early one the other two.
 
-.. table:: cfg_clk offset at the pins against core_clk (run full1)
+.. table:: cfg_clk offset at the pins against core_clk (release1)
 
    ======= ============== ===============
    Corner  Late at most   Early at most
    ======= ============== ===============
-   slow    0.610 ns       0.283 ns
-   fast    0.198 ns       0.083 ns
+   slow    0.280 ns       0.637 ns
+   fast    0.120 ns       0.097 ns
    ======= ============== ===============
 
 The chip must keep cfg_clk within the fast corner's window at its pin, from
-0.083 ns before to 0.198 ns after the coinciding core_clk edge.
+0.097 ns before to 0.120 ns after the coinciding core_clk edge.
 Outside it a crossing bit can be taken a cycle early or late, which corrupts
 a register access without any sign at the ports. cfg_clk must start without
 a short pulse, and cfg_rst_n must stay low until it runs in this phase
@@ -293,8 +304,10 @@ lane's input registers and the write side of its FIFO, and needs no relation
 to the other lanes or to core_clk. The PHY must change a lane's data and K
 flags only between 0.6 ns and 3.3 ns after the rising edge of its rx_clkN at
 the block's pin. The window counts at the pin, so the lane tree's insertion
-counts against hold inside the block. In run full1 one lane input missed
-hold by 0.080 ns at the slow corner (``lane1_data[11]``).
+counts against hold inside the block. In release1 every lane input meets
+hold at every corner; the model's hold figure at the lane inputs is
+-0.036 ns (``lane1_data[12]``), inside the 0.6 ns that the window
+leaves.
 
 The block never stalls the lanes. A lane that stops while its reset is high
 stops the forward direction, because the deskew waits for a word from every
@@ -400,7 +413,7 @@ without a timeout.
 
 The block has twelve scan chains, each from ``scan_in[i]`` to
 ``scan_out[i]``, in the clock domains below. The lengths are those of the
-stitched layout (run full1).
+stitched layout (release1).
 
 .. table:: Scan chains
 
@@ -414,7 +427,7 @@ stitched layout (run full1).
 
 No chain crosses a clock domain or ends on a synchronizer's first stage, so
 the chains need no lockup latches. The tester shifts for as many cycles as
-the longest chain holds flip-flops (1,732 in run full1).
+the longest chain holds flip-flops (1,732 in release1).
 
 7.2 Test controls
 -----------------
@@ -514,8 +527,9 @@ given below. The resets are held high and scan_en and test_mode at 1.
 
 ``make views`` writes the views below from the final database into
 ``build/views/``, reads each back with the tool that uses it, and fails on
-any error. The source is the flow's variant ``base`` unless
-``VIEWS_VARIANT`` names another (``make views VIEWS_VARIANT=eco``).
+any error. The source is the ECO stage's output, variant ``eco``, which
+is the final layout of ``make signoff``; ``VIEWS_VARIANT`` names another
+(``make views VIEWS_VARIANT=base`` for the flow's own layout).
 
 .. table:: Hand-off views
 
@@ -543,27 +557,33 @@ any error. The source is the flow's variant ``base`` unless
 
 The SPEF files are extracted with the kit's OpenRCX rules and its via
 resistances, with the capacitance scaled by 1.12 at the slow corner and
-0.88 at the fast one, as for sign-off. On the database of run full1 the slow
-SPEF gives sign-off's slow-corner slack in func (setup -3.388 ns, hold
--0.080 ns). The Liberty models are written without the SDC's
+0.88 at the fast one, as for sign-off; sign-off's own slow-corner slack on
+release1 is setup +0.395 ns and hold +0.280 ns in func. The Liberty models are written without the SDC's
 driving cells and without its derates, so the chip must apply its own OCV
 derates to the model's arcs. The model gives one clock-to-output delay for
 both the earliest and the latest arrival.
 
-The slow model was compared with flat timing of the same 489 port arcs on
-the database of run full1 (``build/views/port_timing.txt``), as summed up
+The slow model was compared with flat timing of the same 646 port arcs on
+release1's database (``build/views/port_timing.txt``), as summed up
 below. The differences are flat timing less the model.
 
-.. table:: Slow model against flat timing (run full1)
+.. table:: Slow model against flat timing (release1)
 
    ========================= ===================== =====================================
    Arc                       Flat, no derates      Flat, 5% derates
    ========================= ===================== =====================================
-   setup at inputs           within 0.001 ns       up to 0.279 ns more (``bb_ready``)
-   hold at inputs            within 0.001 ns       up to 0.181 ns more (``axi_awaddr[2]``)
-   latest clock to output    up to 0.017 ns more   up to 0.226 ns later (``scan_out[0]``)
-   earliest clock to output  up to 0.017 ns more   up to 0.189 ns earlier (``scan_out[0]``)
+   setup at inputs           within 0.001 ns       up to 0.244 ns more (``bb_ready``)
+   hold at inputs            within 0.001 ns       up to 0.173 ns more (``axi_araddr[8]``)
+   latest clock to output    up to 0.003 ns more   up to 0.185 ns later (``scan_out[0]``)
+   earliest clock to output  up to 0.002 ns more   up to 0.177 ns earlier (``scan_out[1]``)
    ========================= ===================== =====================================
+
+The chip applies its own OCV derates to the model's arcs. With the
+constraints' 5% derates, flat timing of release1 gives outputs up to
+0.177 ns earlier and inputs up to 0.244 ns more setup and 0.173 ns more
+hold than the model, so a chip that times the block without derates of
+its own keeps at least that much margin at the block's ports: 0.18 ns of
+hold at its outputs and inputs, 0.25 ns of setup at its inputs.
 
 The hand-off SDC of each mode gives the same timing summary (check_setup,
 worst setup and hold slack, total negative slack and design rule
