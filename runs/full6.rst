@@ -214,4 +214,220 @@ every corner in both modes, with full5's figures unchanged (core_clk
 3 Run full6
 ===========
 
-(filled from run full6)
+3.1 Run
+-------
+
+Run full6 is ``make signoff`` in a clean clone of commit 5b2c725 placed
+beside the project, where the sign-off command finds the locked limits,
+with build/ empty and every OpenROAD stage at the 12 threads that the
+flow configuration pins. Commit 5b2c725 is 7d99d99 (the flow and ECO stage
+of section 1) with the pending rows of slack and electrical taken out,
+since on eco8's database nothing failed under them (section 2.5). A first
+start from 7d99d99 was stopped in synthesis for that reason.
+
+The placement is run full5's: the flow before the tree did not change,
+and the legal placement and its figures repeat. From the tree through
+global routing, run full6 repeats trial H figure for figure (trial H ran
+at 3 threads, full6 at 12): 1,966 hold buffers after the tree, 2,833 slew
+violations and 1,384 buffers in the design repair after global routing,
+setup -0.126 ns after the stock repair and -0.163, -0.111 and -0.107 ns
+around the two further passes, hold +0.150 ns, no overflow.
+
+The run took 1 h 55 min to the GDS (global placement 13 min, resize 7,
+tree 10, global route 36, detailed route 34), 57 min (two rounds) for the ECO
+stage and 21 min for the sign-off run.
+
+3.2 Global route
+----------------
+
+.. table:: Global route figures, slow corner, flow parasitics
+
+   ======================================= ============== ==============
+   Figure                                  full5          full6
+   ======================================= ============== ==============
+   layer capacitance, slow / fast          x1.0 / x1.0    x1.12 / x0.88
+   setup WNS after the stock repair (ns)   -0.035         -0.163
+   setup WNS after the further passes (ns) 0.000          -0.107
+   hold WNS (ns)                           +0.150         +0.150
+   slew / capacitance pins over margins    0 / 0          0 / 0
+   core_clk insertion / skew (ns)          2.531 / 0.370  2.637 / 0.382
+   rx_clk worst insertion / skew (ns)      1.175 / 0.160  1.196 / 0.176
+   ======================================= ============== ==============
+
+The worst setup path in the stock report at the end of global routing
+(before the further passes) runs from ``u_fwd_extractor.op_queue[1]`` to
+``u_buffer_manager.headroom[43]`` at -0.16 ns; the crossbar's write data
+paths of full5's miss are no longer the worst there.
+
+The global route's clock figures are on the scaled estimates and so
+not comparable with full5's. Detailed routing ended with no violation
+(34,309, 6,458, 5,323 ... 0 over its iterations) and two antenna rounds.
+
+3.3 ECO stage
+-------------
+
+The flow's own layout already met setup (+0.389 ns) and hold (+0.017 ns
+at the fast corner) on its extraction, with no slew or capacitance pin
+over, but the ECO stage's STA counted 9 fanout pins over 8 (8 in shift)
+and hold under its 0.03 ns margin, so it ran. Round 1 buffered those
+nets, sized up the 10 drivers of changed nets over 0.55 ns of slew, and
+moved one cell off a clock track before routing:
+
+.. code-block:: text
+
+   flow view slow         setup    0.389 ns  hold    0.280 ns  slew 0  capacitance 0  fanout 10
+   flow view fast         setup    2.501 ns  hold    0.017 ns  slew 0  capacitance 0  fanout 10
+   slew 1                 10 drivers of changed nets over 0.550 ns, 10 sized up, 0 buffered
+   clock track taken      _208766_ (sg13g2_nor2_1) at (1283.040, 510.300) um, pins {B 1284480} {Y 1284480}
+   legalized              184 cells free around changed ones, 0 resizes undone, 1 moved off clock tracks
+   cells inserted         17
+   router violations      0
+   antenna violations     0 nets after 1 repair rounds
+
+Its own extraction left one fanout pin of 9 (``fanout66279``, a buffer
+of the round), so a second round followed; it routed clean as well
+(7 nets) and left again one pin of 9 (``fanout66297``). Both rounds were
+nowhere worse than the input, and round 2 is the final layout:
+
+.. code-block:: text
+
+   stage   mode   corner     setup        tns   fail      hold        tns   fail   slew    worst    cap fanout
+   before  func   slow      0.389      0.000      0     0.280      0.000      0      0    0.000      0      9
+   before  func   fast      2.501      0.000      0     0.017      0.000      0      0    0.000      0      9
+   before  shift  fast      6.849      0.000      0     0.017      0.000      0      0    0.000      0      8
+   round1  func   slow      0.389      0.000      0     0.280      0.000      0      0    0.000      0      1
+   round2  func   slow      0.389      0.000      0     0.280      0.000      0      0    0.000      0      1
+   round2  func   fast      2.501      0.000      0     0.017      0.000      0      0    0.000      0      1
+   round2  shift  fast      6.849      0.000      0     0.017      0.000      0      0    0.000      0      1
+
+   Round 1 is nowhere worse than the input.
+   Round 2 is nowhere worse than the input.
+   result  round2
+
+Sign-off counts the load of ``fanout66297/X`` as 6 where the stage's
+STA counts 9, and in run full5 it passed fanout where the stage counted
+6 pins over; the two counts differ, and the stage's count set off the
+second round. Sign-off's electrical group notes that it counts antenna
+diodes as capacitance and not as fanout; the stage's timer counts them as
+loads. The diodes on that net were not counted here.
+
+3.4 Sign-off
+------------
+
+The sign-off run on the ECO stage's output (``runs/full6_signoff.txt``)
+passed every group:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 659 s
+   PASS  slack        36 of 36 items passed, 663 s
+   PASS  clocks       40 of 40 items passed, 905 s
+   PASS  ir           2 of 2 items passed, 1015 s
+   PASS  routing      6 of 6 items passed, 1168 s
+   PASS  lvs          11 of 11 items passed, 1208 s
+   PASS  drc          3 of 3 items passed, 1239 s
+   figures: ... cell_area_um2=2.0233e+06 wire_length_um=7.6837e+06 power_mw=171.01 period_ns=8.333
+            setup_slack_ns=0.39463 hold_slack_ns=0.016825 timed_endpoints=68155 ...
+   SIGNOFF PASS rse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. table:: Sign-off figures, run full5 against run full6
+
+   =============================== ======================== ========================
+   Figure                          full5                    full6
+   =============================== ======================== ========================
+   func setup, slow                -0.146 ns, 7 endpoints   +0.395 ns
+   shift setup, slow               +4.377 ns                +4.330 ns
+   hold, fast (both modes)         -0.052 ns, 11 endpoints  +0.017 ns
+   hold, typical                   -0.0008 ns, 1 endpoint   +0.122 ns
+   slew pins over 1 ns, slow       2 (1.0004 ns)            0 (worst 0.946 ns)
+   worst fanout                    8                        6
+   IR drop VSS / VDD               0.190% / 0.126%          0.186% / 0.126%
+   power, func workload            170.58 mW                171.01 mW
+   clock slew at registers, typ    61.9 ps                  63.9 ps
+   =============================== ======================== ========================
+
+The worst setup path is the backbone input ``bb_ready`` into
+``u_bb_segmenter.desc_head[1]`` (+0.395 ns), then
+``u_fwd_extractor.op_queue[1]`` to ``u_buffer_manager.headroom[65]``
+(+0.395 ns). The crossbar's worst is ``u_crossbar.bb_valid`` to
+``fwd_entry[1][547]`` at +0.439 ns; bank 0's write data, full5's miss,
+is not among the five worst of its group. The worst hold path at the
+fast corner is a scan path, ``u_buffer_manager.charge[47]`` to
+``charge[46]/SCD`` (+0.017 ns); the crossbar's worst is bank 7's
+``wdata_q[47]`` to ``u_fwd_extractor.wr_data[47]`` (+0.031 ns).
+
+3.5 Own checks, clock and views
+-------------------------------
+
+Every own check and its failing input passed on run full6
+(``runs/full6_final_checks.txt``): floorplan, scan shift (twelve chains,
+no mismatch), clock report, Gray pointer skew, the 50,000-cycle lane run,
+four-state, utilization and TopMetal2. The views were built and read back
+beside the sign-off run, and the slow model lies within 0.003 ns of flat
+timing without derates at every port group (646 arcs).
+
+.. table:: Clock figures, run full5 against run full6 (sign-off's extraction)
+
+   ===================================== ============== ==============
+   Figure                                full5          full6
+   ===================================== ============== ==============
+   core_clk insertion / skew, slow (ns)  2.346 / 0.396  2.410 / 0.473
+   core_clk insertion, typ / fast (ns)   1.676 / 1.274  1.726 / 1.317
+   SRAM clock advance, slow (ns)         0.355 to 0.497 0.312 to 0.495
+   rx_clk worst insertion / skew (ns)    1.136 / 0.180  1.138 / 0.175
+   cfg_clk offset against core_clk (ns)  +0.003         +0.063
+   tap arrival, extraction minus the     0.049 / 0.079  0.060 / 0.108
+   tree's estimate, deviation / worst
+   SRAM arrival, the same                n/a            0.057 / 0.099
+   Gray pointer skew / longest path (ns) 0.565 / 0.784  0.533 / 0.763
+   ===================================== ============== ==============
+
+The core tree came out 0.064 ns longer and 0.077 ns more skewed than in
+full5, within the 2.7 ns and 0.6 ns limits. The tree step did not change;
+where the difference arises was not traced. The SRAM rows of ``make
+clock-estimate`` show the SRAM
+clocks' extracted arrival 0.064 ns earlier on average than the tree
+step's estimate, with a deviation of 0.057 ns and at most 0.099 ns from
+the mean; ``make clock-estimate`` needs ``CORNERS=""`` and the two scale
+factors in its environment since ``layer_rc.tcl`` scales corners (without
+them it stops on the missing variable, which is how it was seen first).
+
+3.6 Release
+-----------
+
+``signoff run signoff/rse.toml --release`` on run full6's database, in
+its clone with the figures it had recorded (``runs/full6_release.txt``):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Run full6 is release1 of release 1.0 (``doc/release.rst``).
+
+.. figure:: images/full6_final.png
+
+   Run full6, final layout (after the ECO stage).
+
+.. figure:: images/full6_units.png
+
+   Run full6, cells by unit.
+
+4 What is left
+==============
+
+Run full6 is signed off, and nothing stands in ``signoff/pending``. Left
+as known weaknesses, none of them a miss of a sign-off bar:
+
+- The ECO stage's timer counts antenna diodes as fanout where sign-off
+  does not, which ran a second round here.
+- ``make clock-estimate`` sources the flow's ``layer_rc.tcl``, which now
+  scales each corner named in CORNERS and reads the scale factors from
+  the environment; run outside the flow it stops unless ``CORNERS=""``
+  and the two factors are in its environment (section 3.5). The target
+  itself was not changed, so that release1's commit stays as run.
+- The bank registers stay 40 to 1,500 um from their SRAMs (R28).
+- The flow's own layout (before the ECO stage) met setup and hold but
+  not fanout on the ECO stage's count; sign-off was not run on it.
+

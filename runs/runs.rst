@@ -45,11 +45,13 @@ design area including macros, and cells are placed instances without fill.
    eco7   full5 routed, track move    ECO round  +0.150   0         +0.046   n/a      n/a   n/a         n/a
    eco8   full5 routed, 7d99d99 ECO   ECO round  +0.150   0         +0.046   n/a      n/a   n/a         n/a
    H      full5 place, 1f71421 flow   global rt  -0.107   n/a       +0.150   0        n/a   3.311       121,134
+   full6  5b2c725, clean clone        global rt  -0.107   n/a       +0.150   0        n/a   3.311       121,134
+   full6  5b2c725, clean clone        sign-off   +0.395   0         +0.017   0        0     3.313       121,334
    ====== =========================== ========== ======== ========= ======== ======== ===== =========== =========
 
 Sign-off rows give the worst setup and hold slack of any mode at any
 corner from the sign-off run and its total negative slack of that mode
-(records ``route1.rst``, ``full1.rst``, ``full2.rst``, ``full3.rst``, ``full4.rst`` and ``full5.rst``). The grt2 row holds the
+(records ``route1.rst``, ``full1.rst``, ``full2.rst``, ``full3.rst``, ``full4.rst``, ``full5.rst`` and ``full6.rst``). The grt2 row holds the
 flow's own metrics at the end of global routing (``grt2.rst``). Overflow is that of global
 routing, DRC the sign-off drc group.
 
@@ -68,7 +70,9 @@ eco7 routed clean but was dropped for 9 slew pins at up to 1.026 ns;
 eco8 routed clean and was nowhere worse than its input. Their figures are
 the ECO stage's own STA on the round's extraction. H gives the flow's own
 figures at the end of global routing, on estimates scaled as sign-off's
-extraction (x1.12 at slow), which full5's global-route row was not.
+extraction (x1.12 at slow), which full5's global-route row was not. The full6 rows are run full6
+(release1), signed off; its sign-off row is that of the ECO stage's
+output.
 
 Rows A, B and C2 are the lane strip trials (record ``strip.rst``): A's
 figures are the flow's own at the end of global routing, C2's those of the

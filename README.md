@@ -12,57 +12,57 @@ the radio and 64-bit to the backbone transmitter. It is one flat block,
 level `rse`, in IHP SG13G2 at 120 MHz, with AXI4-Lite registers and
 counters on a 60 MHz synchronous clock.
 
-![Routed layout of run full5](runs/images/full5_final.png)
+![Routed layout of run full6](runs/images/full6_final.png)
 
-The design is **not signed off**. It has been taken from RTL to GDS and
-through the whole sign-off run five times; the latest is run full5
-(record `runs/full5.rst`), `make signoff` of commit 0b5a11f in a clean
-clone beside the project, at 12 threads throughout. 27 sign-off groups
-pass, `lock` among them, and every own check and the views pass.
-Functional setup misses by 0.146 ns at 7 endpoints, hold by 0.052 ns at
-11 at the fast corner, and one net misses the slew limit by 0.4 ps
-(section "Status"). The ECO stage repaired all of it on global routes of
-the nets it changed, but its detailed routing left two shorts, so it gave
-no layout for run full5.
+The design is **signed off**: run full6, `make signoff` of commit 5b2c725
+in a clean clone beside the project with build/ empty, 12 threads from
+synthesis through the ECO stage, gave **SIGNOFF PASS** at level `rse`
+in both modes (`func`, `shift`) at the slow, typical and fast corners:
+29 groups passed, `lock` among them, and 5 had nothing to judge (record
+`runs/full6.rst`, sign-off lines `runs/full6_signoff.txt`). Worst setup
+slack is +0.395 ns and worst hold slack +0.017 ns, no pin is over a
+slew, capacitance or fanout limit, and every own check and the views
+pass. Release 1.0 is made from it (release note `doc/release.rst`).
 
 ## Targets and measured results
 
 The table sets each target of the specification against the latest
-measurement. Layout figures come from run full5: `make signoff` of commit
-0b5a11f from synthesis to GDS in a clean clone, with the sign-off run,
-the own checks and the views of that commit (`runs/full5.rst`). Bench,
-coverage and mutant figures come from that sign-off run. The RTL is that
-of 5dfe30d throughout.
+measurement. Layout figures come from run full6: `make signoff` of commit
+5b2c725 from synthesis to GDS in a clean clone, with the ECO stage, the
+sign-off run, the own checks and the views of that commit
+(`runs/full6.rst`). Bench, coverage and mutant figures come from that
+sign-off run. The RTL is that of 5dfe30d throughout. Run full6 is
+release1, the release run of 1.0 (`doc/release.rst`).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Forward ingress, 32-byte packets at full rate | 100% | 100% | bench workload, full5 | met |
-| Return ingress, 32-byte packets at full rate | 100% | 100% | bench workload, full5 | met |
-| Return latency, one-cell packet, idle path | at most 12 cycles | 11 cycles | bench latency, full5 | met |
-| Every packet out of full-rate bursts from an empty pool | all | all | bench burst, full5 | met |
-| Drops counted against packets missing, 7-byte forward packets at full rate | every drop counted once | drops equal the missing packets plus the second headers that the model drops, at every checkpoint | bench fwd7, full5 | met |
-| Lane offsets +/-200 ppm mixed, skew up to 8 words, 50,000 cycles | no overflow or underflow | none, worst lead 9 words | `make lanes-long`, full5 | met |
-| Mutants caught, all modules / control | 85% / 70% | 28 of 30 / 19 of 20 | signoff mutants, full5 | met; 3 survivors proved unreachable by SBY |
-| Line and branch coverage, all runs | 90% | 99.68% / 98.26%, no exclusions | signoff coverage, full5 | met |
-| Setup and hold, every mode and corner | 0 ns or better | func setup -0.146 ns (slow, 7 endpoints, TNS -0.583 ns); hold -0.052 ns (fast, 11 endpoints) and -0.0008 ns (typical, 1), both modes; shift setup met | signoff slack, full5 | missed |
-| Electrical rules (slew 1 ns, fanout 8, pin loads) | none over | slew 1.0004 ns at two pins of one net; capacitance and fanout met | signoff electrical, full5 | missed |
-| Clock slew at registers | 150 ps | 61.9 ps, typical | signoff clocks, full5 | met |
-| Core skew and insertion | 0.6 / 2.7 ns | 0.396 / 2.346 ns at slow (typical 0.294 / 1.676, fast 0.240 / 1.274) | `make clock-report`, full5 | met |
-| SRAM clock ahead of its registers | 0.2 to 0.6 ns | 0.355 to 0.497 ns at slow, every bank | `make clock-report`, full5 | met |
-| Lane skew and insertion | 0.5 / 1.5 ns | worst 0.180 / 1.136 ns at slow | `make clock-report`, full5 | met |
-| cfg_clk insertion against core_clk | within 0.3 ns | +0.003 ns at slow | `make clock-report`, full5 | met |
-| Gray pointer skew at the first synchronizer, crossing path | under 2.0 ns, one period | worst 0.565 ns, longest path 0.784 ns, slow | `make gray-skew`, full5 | met |
-| Static IR drop per rail | 2.5% | 0.190% (VSS), 0.126% (VDD) | signoff ir, full5 | met |
-| DRC, LVS | clean | clean | signoff drc, lvs, full5 | met |
-| Nothing on TopMetal2 | no shape | none; TM2.bR met by construction | `make topmetal2-check`, full5 | met |
-| Control outputs known after reset | no X | 11 control and 7 qualified outputs known | `make fourstate`, full5 | met |
-| Outline | at most 5,565,000 um2 | 5,509,847 um2 (4037.8 x 1364.6 um die) | signoff goals, full5 | met |
-| Placed cells | about 32,000 in the statement of work; after trial synthesis at `NUM_CTX` 4, the smallest value the specification accepts, about 84,000 logic cells (specification, section 12) | 119,859 standard cells, 84,407 logic cells (ties and buffers aside); by unit (run full4): extractors 32,347, crossbar 15,463, buffer manager 13,479, segmenters 13,657, registers 6,561, lane buffers 9,004, SRAM wrappers 3,449, parsers 2,789, deskew 707, AXI4-Lite 345 (`runs/unit_cells.txt`, hierarchical mapping) | full5, `make unit-cells` | as corrected |
-| Utilization | 53% starting, rows at most 60% | rows 45.4% full | `make utilization`, full5 | met |
-| SRAM read data nets | within 80 um, one load | all within 80 um, one load; worst load 14.1 fF at sign-off | `make floorplan-check`, full5 | met |
-| Lane rx_clk side inside its fence | every cell | every cell (the check fails full3 with about 1,200 a lane outside) | `make floorplan-check`, full5 | met |
-| Scan chains | twelve, one clock each | 12 stitched, each ending in a buffer at its pin; the shift flush passes on the final database | `make scan-shift`, full5 | met |
-| Power, func workload | (figure for the chip) | 170.6 mW at typical | signoff power, full5 | reported |
+| Forward ingress, 32-byte packets at full rate | 100% | 100% | bench workload, full6 | met |
+| Return ingress, 32-byte packets at full rate | 100% | 100% | bench workload, full6 | met |
+| Return latency, one-cell packet, idle path | at most 12 cycles | 11 cycles | bench latency, full6 | met |
+| Every packet out of full-rate bursts from an empty pool | all | all | bench burst, full6 | met |
+| Drops counted against packets missing, 7-byte forward packets at full rate | every drop counted once | drops equal the missing packets plus the second headers that the model drops, at every checkpoint | bench fwd7, full6 | met |
+| Lane offsets +/-200 ppm mixed, skew up to 8 words, 50,000 cycles | no overflow or underflow | none, worst lead 9 words | `make lanes-long`, full6 | met |
+| Mutants caught, all modules / control | 85% / 70% | 28 of 30 / 19 of 20 | signoff mutants, full6 | met; 3 survivors proved unreachable by SBY |
+| Line and branch coverage, all runs | 90% | 99.68% / 98.26%, no exclusions | signoff coverage, full6 | met |
+| Setup and hold, every mode and corner | 0 ns or better | setup +0.395 ns (func, slow), hold +0.017 ns (both modes, fast); shift setup +4.330 ns | signoff slack, full6 | met |
+| Electrical rules (slew 1 ns, fanout 8, pin loads) | none over | none over; worst slew 0.946 ns, worst fanout 6, worst SRAM output load 13.0 fF | signoff electrical, full6 | met |
+| Clock slew at registers | 150 ps | 63.9 ps, typical | signoff clocks, full6 | met |
+| Core skew and insertion | 0.6 / 2.7 ns | 0.473 / 2.410 ns at slow (typical 0.350 / 1.726, fast 0.292 / 1.317) | `make clock-report`, full6 | met |
+| SRAM clock ahead of its registers | 0.2 to 0.6 ns | 0.312 to 0.495 ns at slow, every bank and the link SRAM | `make clock-report`, full6 | met |
+| Lane skew and insertion | 0.5 / 1.5 ns | worst 0.175 / 1.138 ns at slow | `make clock-report`, full6 | met |
+| cfg_clk insertion against core_clk | within 0.3 ns | +0.063 ns at slow | `make clock-report`, full6 | met |
+| Gray pointer skew at the first synchronizer, crossing path | under 2.0 ns, one period | worst 0.533 ns, longest path 0.763 ns, slow | `make gray-skew`, full6 | met |
+| Static IR drop per rail | 2.5% | 0.186% (VSS), 0.126% (VDD) | signoff ir, full6 | met |
+| DRC, LVS | clean | clean | signoff drc, lvs, full6 | met |
+| Nothing on TopMetal2 | no shape | none; TM2.bR met by construction | `make topmetal2-check`, full6 | met |
+| Control outputs known after reset | no X | 11 control and 7 qualified outputs known | `make fourstate`, full6 | met |
+| Outline | at most 5,565,000 um2 | 5,509,847 um2 (4037.8 x 1364.6 um die) | signoff goals, full6 | met |
+| Placed cells | about 32,000 in the statement of work; after trial synthesis at `NUM_CTX` 4, the smallest value the specification accepts, about 84,000 logic cells (specification, section 12) | 121,334 standard cells, 84,407 logic cells (ties and buffers aside); by unit (run full4): extractors 32,347, crossbar 15,463, buffer manager 13,479, segmenters 13,657, registers 6,561, lane buffers 9,004, SRAM wrappers 3,449, parsers 2,789, deskew 707, AXI4-Lite 345 (`runs/unit_cells.txt`, hierarchical mapping) | full6, `make unit-cells` | as corrected |
+| Utilization | 53% starting, rows at most 60% | rows 45.4% full (legal placement) | `make utilization`, full6 | met |
+| SRAM read data nets | within 80 um, one load | all within 80 um (worst 32.5 um), one load; worst load 13.0 fF at sign-off | `make floorplan-check`, full6 | met |
+| Lane rx_clk side inside its fence | every cell | every cell (0 outside in each lane) | `make floorplan-check`, full6 | met |
+| Scan chains | twelve, one clock each | 12 stitched, 1,731 or 1,732 flip-flops on each core_clk chain, 84 on cfg_clk, 620 on each lane; each ends in a buffer at its pin; the shift flush passes on the final database | `make scan-shift`, full6 | met |
+| Power, func workload | (figure for the chip) | 171.0 mW at typical | signoff power, full6 | reported |
 
 The level is `rse`, one flat block, so its sign-off timing is flat
 timing: every path is timed on the whole routed layout, macros by their
@@ -92,16 +92,22 @@ four-state reset check, utilization and the TopMetal2 check, each with its
 failing input and a log in `build/final_checks/`. The hand-off views
 (`make views views-check-bad`, below) are built beside the sign-off run.
 Every OpenROAD stage runs at the 12 threads that `flow/config.mk` sets.
-Run full5 took 2 h 12 min to the GDS and 23 min for the sign-off run;
-the ECO stage adds 30 to 60 minutes.
+Run full6 took 1 h 55 min to the GDS, 57 min for the ECO stage (two
+rounds) and 21 min for the sign-off run; the own checks and the views
+follow.
 
 The ECO stage reads sign-off's corner extraction of the routed database,
 sizes or buffers the drivers of pins over a limit, repairs setup and hold
 on the global route of the nets it changes (up to three passes, margins
-0.10 ns and 0.03 ns), and routes those nets with every clock wire fixed
-and every cell on a clock net locked, so that the clock tree keeps its
-routes. A round that comes out worse in any slow or fast figure is
-dropped and the input kept (`build/rse/reports/.../eco/eco_report.txt`).
+0.10 ns and 0.03 ns, changed nets kept 45% under the slew limit), and
+routes those nets with every clock wire fixed and every cell on a clock
+net locked, so that the clock tree keeps its routes. After every
+legalization, a cell with a signal pin whose Metal2 tracks all carry a
+held clock wire is moved again under a placement blockage, since its pin
+could not be reached. A round that comes out worse in any slow or fast
+figure is dropped and the input kept
+(`build/rse/reports/.../eco/eco_report.txt`); a round that stops on an
+error keeps its databases and marker report for `make eco-probe`.
 `signoff run signoff/rse.toml -D variant=base` signs off the flow's own
 layout before the ECO stage.
 
@@ -126,7 +132,9 @@ unit from a hierarchical mapping), `make flow-images`.
 
 `scripts/layer_rc_fit.py` fits the wire capacitance of each routing
 layer to an extraction; the Metal5 value that global routing and its
-repair use (`flow/layer_rc.tcl`) comes from its fit to run full3.
+repair use (`flow/layer_rc.tcl`) comes from its fit to run full3, and
+each corner's layer capacitance is then scaled as sign-off scales its
+typical extraction (x1.12 slow, x0.88 fast).
 
 ## Tools
 
@@ -162,93 +170,73 @@ installed ($PDK_ROOT, $FLOW_HOME); none of their files is copied here.
 
 Closed:
 
-- Specification, interface, integration notes, design review and unit
-  interfaces (`doc/`), with the Murphi models (`make model`). The lane
-  strip change had its own review (design review, sections 4 and 5), and
-  the findings on run full4 are in section 6 (R19 to R25), each with the
-  run or test that covers it.
+- Sign-off: run full6, `make signoff` of commit 5b2c725 in a clean clone
+  beside the project, gave SIGNOFF PASS at `rse` in both modes at every
+  corner, with `lock` judged (`runs/full6_signoff.txt`), and its figures
+  are recorded in `runs/signoff.csv`. `signoff/pending` is empty.
+- Release 1.0 is made from run full6 as release1 (`doc/release.rst`);
+  `signoff run signoff/rse.toml --release` on release1's database gave
+  SIGNOFF PASS, 30 groups with `record` among them
+  (`runs/full6_release.txt`).
+- Specification, interface, integration notes (restated from release1),
+  design review and unit interfaces (`doc/`), with the Murphi models
+  (`make model`). The findings on runs full4 and full5 are in sections 6
+  and 7 of the design review (R19 to R29), each with the run or test that
+  covers it.
 - The full RTL at the plan's sizes, with `NUM_CTX` = 4, passing every run
-  of its self-checking testbench, the mutant bars and coverage (in CI).
-  RTL freeze is declared at the RTL of commit 5dfe30d (`runs/runs.rst`).
-  The crossbar mutant that survived is caught by the skid run; the other
-  three are shown unreachable by two SBY proofs (testbench notes, section
-  6), which CI runs with their failing inputs.
-- The 7-byte forward probe is the bench's `fwd7` run (in CI). The bench's
-  drop rule was wrong: a second header that completes in one 64-bit word
-  is dropped and counted in `drop_alloc`, as the specification says, and
-  the design and the model drop the same headers, but such a packet never
-  entered the bench's expected list. The rule now adds the model's own
-  drops; the RTL did not change (design review, R19).
-- Lane fences that hold the whole rx_clk side of their lane, with the
-  floorplan check's fence item; the spread lane strip (`runs/strip.rst`).
-- The SRAM read registers beside their pins with nothing else on DOUT
-  (worst load 14.1 fF at sign-off of full5 against 64 fF), and Metal5's
-  capacitance for the repairs fitted to sign-off's extraction.
-- Core clock: the pin buffer drives the trunk, eight spine drivers feed
-  64 taps, and each SRAM clock buffer hangs on the spine segment of its
-  row and column. In full5 the core insertion is 2.346 ns and the skew
-  0.396 ns at the slow corner, every SRAM comes 0.355 to 0.497 ns ahead
-  of its registers, and the tree step's estimate of each tap lies within
-  0.079 ns of the extraction (`make clock-estimate`); the clock report
-  passes at every corner in both modes.
-- Scan outputs: each chain ends in a buffer at its last flip-flop and one
-  at its pin, so no scan output misses the slew limit.
-- The whole sign-off run on full5 but for slack and electrical: `lock`
-  (the clone sat beside the project), DRC, LVS, IR drop, routing,
-  antenna, equivalence, gate simulation, crossings, clocks, power and the
-  goals (`runs/full5_signoff.txt`), at one thread count from synthesis to
-  GDS.
+  of its self-checking testbench, the mutant bars and coverage (in CI and
+  in run full6's sign-off). RTL freeze is declared at the RTL of commit
+  5dfe30d (`runs/runs.rst`); no RTL file has changed since. The crossbar
+  mutant that survived is caught by the skid run; the other three are
+  shown unreachable by two SBY proofs (testbench notes, section 6), which
+  CI runs with their failing inputs.
+- The ECO stage's shorts of run full5 were read from its kept database: a
+  new buf_1 sat in a gap under a held clock net's Metal2 wire, whose one
+  track was its input pin's only access. The stage now moves such a cell
+  before routing and keeps changed nets 45% under the slew limit; on
+  full5's copy (trial eco8) it routed clean and sign-off's slack,
+  electrical, clocks, routing, antenna and DRC groups then passed on that
+  database (`runs/eco8_signoff.txt`). In run full6 its two rounds routed
+  clean, with one cell moved off a clock track (design review, R26).
+- Before routing, the estimates after global routing scale each corner's
+  layer capacitance as sign-off scales its extraction, the repair after
+  global routing aims 0.15 ns over the setup limit and removes no buffer,
+  and the repairs see the SRAM clock pins with 0.20 ns more hold
+  uncertainty (R27 to R29). Run full6's own layout, before the ECO stage,
+  met setup (+0.389 ns) and hold (+0.017 ns) on its extraction.
 - Own checks for what sign-off does not measure, each seen to fail on its
-  bad input, all passing on full5: floorplan, scan shift, clock skew and
-  insertion with the SRAM advance, Gray pointer skew, the 50,000-cycle
-  lane run, four-state reset, utilization, TopMetal2, and the hand-off
-  views (`make views`, slow model within 0.002 ns of flat timing).
-- The ECO stage is a stage of `make signoff`. On a copy of full4's routed
-  database (trial eco5) it took setup from -0.202 to +0.045 ns and hold
-  from -0.089 to +0.034 ns with no figure worse, once the clock wires are
-  fixed for its routing and the cells on clock nets locked (trial eco4,
-  without that, rerouted the spines and lost 0.74 ns of hold and kept its
-  input).
-- A round of the ECO stage that stops on an error is dropped with its
-  error in the stage's report and the input kept, so `make signoff` goes
-  on to sign off the input; the third attempt on full5 ran that way.
+  bad input: floorplan, scan shift, clock skew and insertion with the SRAM
+  advance, Gray pointer skew, the 50,000-cycle lane run, four-state reset,
+  utilization, TopMetal2, and the hand-off views (`make views`, slow model
+  within 0.003 ns of flat timing); all pass on run full6 (`runs/full6_final_checks.txt`).
 - CI runs the flow through global placement only, with the function
-  checks beside it (rehearsed on cfab553 from a clean clone with an empty
-  HOME: passed; later commits change the ECO stage's legalization, which
-  CI does not run, and records only).
+  checks beside it (rehearsed on 5b2c725 from a clean clone with an empty
+  HOME: passed; the later commits change records, documents and the
+  README only).
 
-Open, with the reason (each miss stands in `signoff/pending`):
+Open, and known limits:
 
-- Functional setup -0.146 ns at the slow corner (7 endpoints, through
-  buf_2 repeaters of the placer's fanout repair) and hold -0.052 ns at the
-  fast corner (11 endpoints, bank 7's write data into its macro), and one
-  net 0.4 ps over the slew limit, in run full5 before its ECO round. The
-  ECO round on full5 repaired all three on the global routes of the nets
-  it changed (+0.150 ns setup, +0.046 ns hold, no slew pin), but its
-  detailed routing kept two Metal2 shorts between one new net and a local
-  clock tree's leaf net through 20 iterations and 64 more, with the clock
-  wire fixed, given back and routed anew. A third attempt with a free
-  site around every changed cell left four such shorts, and the stage
-  returned the input unchanged (`runs/full5.rst`, section 5). The cause
-  has not been traced further.
-- The one `make signoff` from a clean checkout with the ECO stage inside
-  it has not been run; run full5 was made before the stage joined the
-  target.
+- The ECO stage's own fanout count differs from sign-off's: it counted 9
+  loads at `fanout66297/X` where sign-off counts 6, and it made run full6
+  run a second ECO round for that. Sign-off's electrical group notes that
+  it counts antenna diodes as capacitance and not as fanout, which the
+  stage's timer does not; the diodes on that net were not counted here.
+- The bank registers sit 40 to 1,500 um from their macros (run full5's
+  placement); their clock is not taken from their macro's branch, and
+  the repairs hold the SRAM inputs with a further 0.20 ns hold margin
+  instead (design review, R28).
 - The buf_1 chains of the placer's fanout repair remain: gain buffering
   ahead of placement (trial D) and stronger repeaters (trial E) both made
-  the placement slower, and the further repair passes after global
-  routing and the ECO stage take their place (design review, R20).
+  the placement slower (design review, R20).
 - The closed-up lane strip that the plan's change asked for did not route
   (trial C2); the spread strip is built instead.
-- Release 1.0 has not been started: it needs a `make signoff` from a clean
-  checkout of the release commit with every check passing.
 - The segmenters' output words and flags are unknown after reset while
   their valid is low, as the interface allows.
 - The Liberty model holds no derates and one clock-to-output value for
-  both edges, so its earliest outputs are up to 0.19 ns optimistic for
-  chip-side hold (integration notes, section 10). The integration notes'
-  clock and power figures are still those of run full1.
+  both edges, so with the constraints' derates its earliest outputs are
+  up to 0.177 ns optimistic for chip-side hold in release1 (integration
+  notes, section 10).
 
-The figures above come from run full5; its flow is that of commit
-0b5a11f, and the later commits change the ECO stage, its place in `make
-signoff`, the sign-off configuration's variant, records and documents.
+The figures above come from run full6 (release1), `make signoff` of
+commit 5b2c725; the later commits change records, documents and the
+README only.
