@@ -71,10 +71,16 @@ clock-report-bad:
 # ----------------------------------------------------------------------
 
 # Tap and SRAM clock arrivals at the slow corner on sign-off's extraction
-# and on the estimate that the tree step balances on
+# and on the estimate that the tree step balances on. The session has a
+# single unnamed corner, so the flow's layer file is given no corners to
+# scale and keeps the fitted typical layer values.
+CLOCK_ESTIMATE_ENV = CORNERS="" \
+    RSE_SLOW_CAP=$(shell sed -n 's/^export RSE_SLOW_CAP *= *//p' $(CLOCK_ROOT)/flow/config.mk) \
+    RSE_FAST_CAP=$(shell sed -n 's/^export RSE_FAST_CAP *= *//p' $(CLOCK_ROOT)/flow/config.mk)
+
 clock-estimate:
 	test -f $(CLOCK_ODB)
-	set -o pipefail; CLOCK_ODB=$(CLOCK_ODB) CLOCK_LIBS="$(CLOCK_LIBS_slow)" \
+	set -o pipefail; $(CLOCK_ESTIMATE_ENV) CLOCK_ODB=$(CLOCK_ODB) CLOCK_LIBS="$(CLOCK_LIBS_slow)" \
 	CLOCK_SDC=$(CLOCK_ROOT)/constraints/rse_func.sdc CLOCK_SPEF=$(call clock_spef,slow) \
 	CLOCK_RC=$(CLOCK_PLATFORM)/setRC.tcl CLOCK_LAYER_RC=$(CLOCK_ROOT)/flow/layer_rc.tcl \
 	openroad -no_init -threads 2 -exit $(CLOCK_ROOT)/scripts/clock_estimate.tcl 2>&1 \
