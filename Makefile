@@ -37,6 +37,7 @@ coverage:
 -include mk/layout.mk
 -include mk/fourstate.mk
 -include mk/eco.mk
+-include mk/v11.mk
 -include mk/views.mk
 -include mk/formal.mk
 -include mk/units.mk
@@ -48,19 +49,36 @@ coverage:
 ci:
 	bash .ci/checks
 
-# Every stage from synthesis to GDS, the ECO stage on the routed
-# database, the whole sign-off run on the ECO stage's output, which
-# renews runs/signoff.csv, the project's own checks and the hand-off
-# views; a miss in any of them fails the target. The views need no
-# sign-off output, so they are built beside the sign-off run.
+# Release 1.0: every stage from synthesis to GDS, the ECO stage on the
+# routed database, the whole sign-off run on the ECO stage's output, held
+# to runs/signoff.csv as committed, the project's own checks and the
+# hand-off views. Release 1.1 is built beside that sign-off run: the
+# patched copy, its synthesis and the saturation ECO on the final layout,
+# then its own sign-off run, which renews its rows of runs/signoff.csv,
+# the own checks whose inputs the ECO changes and its views. A miss in
+# any of them fails the target.
 signoff: finish
 	$(MAKE) --no-print-directory eco
 	status=0; \
 	{ $(MAKE) --no-print-directory views views-check-bad > $(BUILD)/views.log 2>&1; } & views=$$!; \
-	$(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
+	{ $(MAKE) --no-print-directory v11-build > $(BUILD)/v11.log 2>&1; } & v11=$$!; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	wait $$views || status=1; \
-	tail -n 20 $(BUILD)/views.log; exit $$status
+	tail -n 20 $(BUILD)/views.log; \
+	if wait $$v11; then \
+	    tail -n 30 $(BUILD)/v11.log; \
+	    { $(MAKE) --no-print-directory v11-views > $(BUILD)/v11_views.log 2>&1; } & v11_views=$$!; \
+	    $(MAKE) --no-print-directory v11-signoff || status=1; \
+	    $(MAKE) --no-print-directory v11-paths || status=1; \
+	    $(MAKE) --no-print-directory v11-checks || status=1; \
+	    wait $$v11_views || status=1; \
+	    tail -n 20 $(BUILD)/v11_views.log; \
+	    $(MAKE) --no-print-directory v11-ports v11-ports-bad || status=1; \
+	else \
+	    tail -n 40 $(BUILD)/v11.log; status=1; \
+	fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Own checks on the final database
