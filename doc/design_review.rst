@@ -424,3 +424,58 @@ the run that cover them are described in the run record of run full6.
    |      | load, and no design repair followed.     |          |                                          |                                |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 
+
+8 Findings on release 1.0
+=========================
+
+Release 1.0 (run full6) was reviewed before the counter saturation change
+of release 1.1 was made as an ECO on its layout. The findings are below;
+H5 was found while the four-state bench was first run on a netlist for
+release 1.1.
+The ECO and the runs that cover them are described in the specification,
+section 13, and in the run records of release 1.1.
+
+.. table:: Findings on release 1.0
+
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | Ref  | Failing case                             | Severity | Fix                                      | Covered by                     |
+   +======+==========================================+==========+==========================================+================================+
+   | H1   | ``make clock-estimate``, run as the      | minor    | The target sets ``CORNERS`` empty and    | ``make clock-estimate`` run    |
+   |      | README gives it in a shell with only the |          | the two scale factors from the flow's    | once in a new shell with only  |
+   |      | README's setup, stops: the flow's layer  |          | settings itself; the single-corner       | the README's setup on the      |
+   |      | file now scales each corner and reads    |          | session keeps the typical layer values,  | release database of the clean  |
+   |      | ``CORNERS`` and both scale factors from  |          | as in every earlier estimate. It changes | rebuild of release 1.0         |
+   |      | the environment.                         |          | no database.                             | (run rb10).                    |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | H2   | Release 1.0 holds no spare cells, so no  | minor    | None in release 1.1, which places its    | Release note of 1.1 (known     |
+   |      | metal-only change can be made on its     |          | gates on free sites. Spare cells belong  | limits).                       |
+   |      | database, and the saturation ECO has to  |          | in a later base build.                   |                                |
+   |      | place cells.                             |          |                                          |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | H3   | Release 1.0's thinnest hold slack is     | record   | The ECO's script stops before routing    | The five worst hold paths at   |
+   |      | +0.017 ns at the fast corner on the scan |          | when a path through its gates holds by   | fast in the record of release  |
+   |      | path ``u_buffer_manager.charge[47]`` to  |          | less than that on its global routes, and | 1.1 (``make v11-paths``).      |
+   |      | ``charge[46]/SCD``, inside the 0.05 ns   |          | release 1.1's five worst hold paths at   |                                |
+   |      | uncertainty and the 5% derates.          |          | fast are reported from sign-off's        |                                |
+   |      |                                          |          | extraction.                              |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | H4   | A clean ``make signoff`` of the release  | serious  | The ECO finds every object by name       | The clean run of release 1.1,  |
+   |      | commit on another machine of the same    |          | pattern of the registers, which keep     | the ECO's script run on run    |
+   |      | kind passed, but its tree step inserted  |          | their names, and by structure: no        | full5's database as well, and  |
+   |      | 1,965 hold buffers where full6 inserted  |          | instance or net of a repair is named.    | the rebuild rb10 on this       |
+   |      | 1,966, and every later figure parted     |          | Its ``[frozen]`` start is the database   | machine.                       |
+   |      | within the ``record`` check's tolerance. |          | that the same ``make signoff`` has just  |                                |
+   |      | An ECO script or ``[frozen]`` start that |          | rebuilt, and the documents say that a    |                                |
+   |      | names objects of full6's database fails  |          | rebuild repeats the verdict and stays    |                                |
+   |      | on such a rebuild.                       |          | within ``record``, not figure for        |                                |
+   |      |                                          |          | figure.                                  |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | H5   | The four-state bench run on release      | minor    | None in release 1.1: the chains are      | ``make fourstate-netlist`` on  |
+   |      | 1.0's final netlist instead of its RTL   |          | stitched by release 1.0's flow, which    | release 1.0's and 1.1's final  |
+   |      | (``make fourstate-netlist``) reports     |          | the ECO leaves as it is. A later base    | netlists, failing on both (a   |
+   |      | ``scan_out`` unknown after reset. The    |          | build ends every chain on a register     | listed miss). The own          |
+   |      | RTL ties ``scan_out`` to 0, while in the |          | that reset clears, or gates ``scan_out`` | four-state check stays on the  |
+   |      | netlist each bit carries the last        |          | with ``scan_en``.                        | RTL, as in release 1.0.        |
+   |      | register of its chain, and some chains   |          |                                          |                                |
+   |      | end on registers without reset.          |          |                                          |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -155,8 +155,13 @@ Each direction has the twelve counters below, in this order (n = 0 to 11).
    11 frames_out     frames sent
    == ============== =============================================================
 
-Counters are 32 bits and wrap. A write of any value with any strobe bit set
-clears a counter. QUOTA honors the strobes of bytes 0 and 1.
+Counters are 32 bits. From release 1.1 a counter stops at 0xFFFF_FFFF and
+holds that value until it is cleared, so a read is never less than an
+earlier read since the last clear. Release 1.0 wraps from 0xFFFF_FFFF to 0,
+which a monitor that polls less often than the wrap time (35.8 s at one
+event a cycle) cannot tell from a quiet interval. A write of any value with
+any strobe bit set clears a counter, and a write with no strobe bit set
+leaves it unchanged. QUOTA honors the strobes of bytes 0 and 1.
 
 3 AXI4-Lite behaviour
 =====================
@@ -182,7 +187,8 @@ the table below.
    together
    counter increment in the cycle it is read        the read returns the value before the increment; the increment is
                                                     kept
-   counter increment in the cycle it is cleared     the counter reads 1 afterwards
+   counter increment in the cycle it is cleared     the counter reads 1 afterwards, also when it stood at 0xFFFF_FFFF
+   counter increment at 0xFFFF_FFFF                 the counter holds 0xFFFF_FFFF (release 1.1; release 1.0 wraps to 0)
    two extractors asking for the last cells         the forward extractor is served first (specification, section 6.3)
    enqueue and dequeue on one queue in one cycle    both take effect; a packet enqueued into an empty return queue can
                                                     be dequeued in the same cycle, a forward one from the next cycle

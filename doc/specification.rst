@@ -545,6 +545,13 @@ Both outputs hold their word while valid is high and ready is low.
 The registers are reached over AXI4-Lite on cfg_clk and live on core_clk. The
 register map and the access rules are in the interface description.
 
+Each of the 25 event counters registers its event pulse and steps one cycle
+later, in two 16-bit halves, the upper one on the lower one's carry. From
+release 1.1 a counter at 0xFFFF_FFFF takes no step and holds until it is
+cleared, while release 1.0 wraps to 0. A clear loads 0, or 1 when the
+counter's event falls in the same cycle, whatever the counter held. Release
+1.1 is made as an ECO on release 1.0's layout (section 13).
+
 11 Budgets
 ==========
 
@@ -811,3 +818,151 @@ integration notes give every pin's position (section 2).
 The power grid has Metal1 rails, Metal5 straps across the SRAMs' Metal4
 supply pins and TopMetal1 straps, which are the block's supply pins. TopMetal2
 belongs to the chip. Signals route on Metal1 to TopMetal1.
+
+13 Release 1.1 counter saturation ECO
+=====================================
+
+Release 1.1 makes every event counter stop at 0xFFFF_FFFF (section 10). It
+is made as an ECO on release 1.0's final layout, so release 1.0's RTL,
+constraints, flow and ECO stage are unchanged and ``make signoff`` still
+rebuilds and signs off release 1.0 first.
+
+13.1 RTL
+--------
+
+The change is a patch (``eco/counter_saturation.patch``) that make applies
+to a copy of the tree under ``build/v11/src``. In ``rse_regs`` each counter
+steps on ``step = event_seen & ~(&count)`` instead of its event, in both
+halves, and its clear still loads the event. The patch also makes the
+reference model's counters stop at 0xFFFF_FFFF, makes the register unit
+bench's count model saturate, and adds the saturation unit bench
+(section 13.4). The flow's own synthesis of the patched RTL, with release
+1.0's settings, is the reference netlist of the ECO's equivalence check.
+
+13.2 Layout change
+------------------
+
+The gates are written by hand, from the function of the patched RTL and
+the structure of release 1.0's netlist, for each of the 25 counters as
+given below. Here q is the counter's 32 register outputs, e its event
+register's output and d the D inputs that release 1.0's logic computes.
+
+.. table:: Gates of one counter
+
+   ================ ==================== ===== ===================================
+   Signal           Function             Cells Cell
+   ================ ==================== ===== ===================================
+   held             e & (&q)             11    ten sg13g2_and4_2, one sg13g2_and3_2
+   bit 0 input      d[0] | held          1     sg13g2_or2_2
+   d[0], buffered   d[0]                 1     sg13g2_buf_2
+   fix_n, a half    d[0] | ~held         2     sg13g2_nand2b_2
+   fix_n, 8 bits    fix_n, buffered      4     sg13g2_buf_2
+   bit n input      d[n] | ~fix_n        31    sg13g2_nand2b_1, n = 1 to 31
+   ================ ==================== ===== ===================================
+
+A register or event net of release 1.0 that reads over the slew margin
+(section 13.3) with its new load hands that load to a tap buffer
+(sg13g2_buf_2) beside its driver, since release 1.0's cells keep their
+size. On release1's database 4 of the 823 nets needed one (trial v11j).
+
+At 0xFFFF_FFFF with an event and no clear, release 1.0's logic wraps every
+d to 0, and the gates force each bit back to 1. With a clear in that cycle
+d is 1 at bit 0 and 0 elsewhere, which is already release 1.1's value, so
+d[0] switches the fix off. In every other case held is 0 and d passes
+unchanged. The 25 counters take 1,250 cells and no register.
+
+Release 1.0's step logic ripples from the event and bits 0 to 2 through
+all 32 bits, and its latest counter input has 0.53 ns of setup slack at
+the slow corner. The gates therefore run beside the ripple, which gains
+only the nand2b at its end, chosen for its fall delay (0.13 ns against
+0.18 ns for an or2 at the same slew and load). A counter's registers lie
+spread over up to 470 by 280 um among those of the other counters, so
+its bits are cut into halves, pairs of groups and groups of four, each
+cut made across the longer side of the bits' box and then improved by
+exchanging bits between its two sides while that brings them closer to
+their side's centre. Each gate sits at the centre of the bits it serves,
+the and3 at the event register. The fix reaches each eight bits through
+their own buffer, which keeps every new net to eight loads or fewer. The fix is driven by nand2b, whose
+rising output suits the long wire across half a counter better than the
+two series pull-up transistors of a nor2b. Release 1.0's gate that drives
+d[0] is small (an xor2_1 in counter 2), so the fix gates take d[0] from a
+buffer beside it. A group that holds bit 0, 1 or 2,
+the ripple's heads, has its and4 at the lowest of them, so that their
+outputs carry little more wire than before.
+
+Two other changes were rejected. Copying the patched synthesis's cones
+into the layout would replace most of the counter logic: the flow's
+synthesis puts 7,982 cells in the fan-in cones of the 800 counter
+registers in release 1.0 and 9,395 in release 1.1, of which at least 1,760
+are of masters that 1.0's cones lack (``eco/cones.py``), and their names
+and structure differ throughout. Gating e itself, at the head of release
+1.0's step logic, is smaller, 13 cells a counter (325 in all), but that logic
+ripples from e through all 32 bits in about 6.3 ns at the slow corner, and
+the 32-input AND ahead of it left a setup slack of -0.967 ns on global
+routes (trial v11b).
+
+13.3 ECO procedure
+------------------
+
+``eco/layout.tcl`` runs on release 1.0's final database (variant ``eco``)
+and writes variant ``v11``. It finds every object by query: the counter
+registers by the names that synthesis gives them (``u_regs.count[32n to
+32n+31]``), and each counter's event register as the ``u_regs.event_seen``
+register whose output reaches those 32 D pins through logic. Synthesis
+merged the event registers of the ``pkts_out`` and ``frames_out`` counters
+of each segmenter, so 23 event nets serve the 25 counters. No instance or
+net of a repair or of the tree is named.
+
+The new cells start at the centre of the cells they serve and are
+legalized with every other cell locked, after the fill is lifted only
+around them. A cell that lands where a signal pin has no Metal2 track free
+of the held clock wires is moved again, as in the closure ECO stage. The
+fill is put back where no new cell went and the remaining gaps take new
+fill cells. The script stops before routing if a path through the new
+gates misses setup by less than 0.10 ns or holds by less than 0.017 ns on
+its global routes, or if a new net reads more than 0.55 ns of slew there,
+45% under the limit. A net of release 1.0's cells that reads over that
+margin hands its new load to a tap buffer (section 13.2). One still over
+it behind its buffer is recorded and left to sign-off's electrical group,
+since its driver keeps its size and its new load is only the buffer's
+input, and one over the limit itself stops the script. Routing is incremental with every clock wire held,
+as in the closure ECO stage, and a round that fails keeps its placed
+database and its routed one with the router's report.
+
+13.4 Verification
+-----------------
+
+The sign-off bench, coverage and mutants run on the patched copy with the
+other checks of release 1.1's sign-off configuration. 2^32 events cannot
+be simulated, so saturation is shown by the unit bench
+``rse_regs_sat_tb``, which presets a counter by forcing the register vector
+of ``rse_regs`` for one cycle. Every one of the 25 counters is stepped from
+0xFFFF_FFFD to 0xFFFF_FFFF and held there through single and back-to-back
+events, cleared from there (to 0, or to 1 with an event in the clear's
+cycle), read while events arrive, left unchanged by a write without
+strobes, and carried from 0x0000_FFFF and 0xFFFE_FFFF. The preset reaches
+the RTL only, so the netlists are covered for saturation by the
+equivalence checks (``equiv`` against the patched synthesis, ``rtl``
+against the patched RTL) and not by simulation. The bench must fail on
+release 1.0's RTL, which wraps, and on a copy of release 1.1 whose lower
+half keeps stepping at 0xFFFF_FFFF (``make v11-sat-bad``).
+
+13.5 Targets of the ECO
+-----------------------
+
+The ECO's own goals follow from section 13.2 and are set before its run.
+
+.. table:: Goals of the ECO
+
+   ================= ===== ================================================================
+   Figure            Bound Derivation
+   ================= ===== ================================================================
+   cells_added       1,275 50 gates for each of 25 counters, and up to one tap buffer a
+                           counter (4 on release1's database)
+   cells_removed     0     no release 1.0 cell loses its function
+   cells_moved       0     every release 1.0 cell is locked during legalization
+   nets_rerouted     3,190 2,898 nets that the gates touch (800 register outputs, 800
+                           old D nets, 23 event nets, 1,250 new nets, up to 25 tap nets)
+                           and 10% for nets
+                           that the router moves to clear its markers
+   ================= ===== ================================================================

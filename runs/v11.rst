@@ -1,0 +1,102 @@
+.. ======================================================================
+.. v11.rst  release 1.1 counter saturation ECO: trials
+.. ======================================================================
+
+==============================================
+Release 1.1 counter saturation ECO, trials
+==============================================
+
+1 What was tried
+================
+
+Release 1.1 makes the 25 event counters stop at 0xFFFF_FFFF (specification,
+sections 10 and 13). Its layout change, ``eco/layout.tcl``, was developed
+on a copy of release1's final database (run full6, variant ``eco``), each
+trial run by ``make v11-layout`` at 4 threads beside the rebuild rb10. The
+script stops before routing when a path through the new gates misses its
+margin or a changed net its slew margin, and keeps its placed database for
+reading. The patched RTL's synthesis (``make v11-synth``) came to 181,197
+cells against release 1.0's 180,003.
+
+.. table:: Trials of the layout change on release1's database
+
+   ===== ================================================= ================ ============================================
+   Trial Gates                                             Stopped at       Figures on global routes (slow setup, fast
+                                                                            hold through the new gates)
+   ===== ================================================= ================ ============================================
+   v11a  e gated by ~(&q) ahead of the step logic, nand4 / global route     -0.902 ns; nand4_1 with no larger size
+         nor4 tree (13 cells a counter)                                     over the slew margin
+   v11b  as v11a with and4_2 gates                         global route     -0.967 ns, 0.292 ns
+   v11c  d[n] or held-and-not-d[0] at each D input, or2_1, legalization     one cell still under clock wires after
+         fix gate by column of eight                                        three moves
+   v11d  as v11c, the move repeated                        global route     -0.063 ns, 0.225 ns
+   v11e  nand2b_1 at each D input, ripple heads' and4 at   global route     +0.202 ns, 0.218 ns; 7 fix nets over the
+         their flip-flops                                                   slew margin (0.554 to 0.727 ns)
+   v11f  as v11e, fix gates by pairs of nearest groups     global route     8 fix nets over (up to 0.758 ns)
+   v11g  groups cut across their box's longer side, two    global route     +0.146 ns, 0.219 ns; one fix net over
+         nor2b and four inverters                                           (0.583 ns)
+   v11h  as v11g with nand2b and buffers                   routed           +0.148 ns, 0.219 ns; d[0] of counter 2
+                                                                            read 1.244 ns (xor2_1 to two fix gates)
+   v11i  as v11h, d[0] buffered; release 1.0's changed     global route     +0.148 ns, 0.219 ns; 6 register and event
+         nets held to the slew margin                                       nets over (up to 0.713 ns)
+   v11j  groups improved by exchanges, gates at their      global route     +0.171 ns, 0.218 ns; 4 register nets over
+         bits' centre, and3 at the event register                           (0.557 to 0.578 ns)
+   v11k  as v11j, a tap buffer for each release net over   global route     +0.242 ns after the taps; count[521] still
+         the margin                                                         over (0.566 ns), 0.489 ns on release1's
+                                                                            extraction before any change
+   v11l  as v11k, a net still over behind its tap buffer   (running)
+         recorded and left to sign-off
+   ===== ================================================= ================ ============================================
+
+2 Causes and fixes
+==================
+
+Trials v11a and v11b gated the event itself, which is the change that the
+patched RTL describes. Their worst path shows why it cannot stand in
+release 1.0's netlist: the step logic ripples from the event and bits 0
+to 2 through all 32 bits, 41 gates to ``u_regs.count[127]``, and the
+32-input AND ahead of it took 1.1 ns.
+
+.. code-block:: text
+
+   2.890 v u_regs.count[98]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   3.353 v eco_sat3_and4_0/X (sg13g2_and4_2)
+   3.609 v eco_sat3_and4_8/X (sg13g2_and4_2)
+   3.822 v eco_sat3_and3/X (sg13g2_and3_2)
+   3.998 ^ eco_sat3_nor2b/Y (sg13g2_nor2b_2)
+   4.184 v _210502_/Y (sg13g2_nand3_1)
+   ...
+  10.499 v u_regs.count[127]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+  -0.967   slack (VIOLATED)
+
+Release 1.0's counter inputs have 0.53 ns of setup slack at the slow
+corner on its own extraction (bit 31, the least). From v11c on, the AND
+runs beside the ripple and each bit's input is forced at its end. With
+an or2 there and the and4 at the centre of its four bits (v11d), the
+ripple lost 0.22 ns in the or2 and about 0.16 ns more at its head, whose
+register output now carried the and4's wire (81 fF, 0.68 ns). v11e put a
+nand2b at each input (0.13 ns fall delay against 0.18 ns for the or2 at
+the same slew and load) and the and4 of bits 0, 1 and 2 at their own
+flip-flops, which left +0.20 ns. The remaining misses were slews on the
+nets that carry the fix to the bits: a net of eight loads spread over a
+column or two loosely paired groups. Cutting the bits into halves, pairs
+and groups across the longer side of their box, with the fix reaching
+each eight bits through a buffer, left one net over (v11g), and a nand2b
+in place of the nor2b, whose two series pull-up transistors drove that
+net, none (v11h). Trial v11h then showed that release 1.0's own gate of
+bit 0 (an xor2_1 in counter 2) read 1.244 ns of slew on its wire to the
+two fix gates, a net that the script had only recorded; such nets are now
+held to the same margin, and d[0] reaches the fix gates through a buffer
+beside its gate. In v11i six such nets read over the margin, five
+register outputs and one event net: ``u_regs.count[93]``, 0.198 ns on
+release1's extraction, read 0.713 ns, because its and4 stood 450 um
+away at bit 0 of its group, and the cut across the longer side had put
+bits far apart in one group. The cuts are now improved by exchanging bits
+between their two sides, every gate sits at the centre of its bits, and
+the and3 at the event register.
+In v11j four register nets still read over the margin, 0.557 to 0.578 ns,
+three of which stood at 0.40 to 0.49 ns on release1's extraction before
+any change, so that any new load takes them over. Their drivers are
+flip-flops that keep their size, so such a net now hands its new load to
+a buffer beside the flip-flop (v11k), as the closure ECO stage buffers a
+driver that has no larger size.

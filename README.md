@@ -24,6 +24,17 @@ slack is +0.395 ns and worst hold slack +0.017 ns, no pin is over a
 slew, capacitance or fanout limit, and every own check and the views
 pass. Release 1.0 is made from it (release note `doc/release.rst`).
 
+Release 1.1 makes the 25 event counters stop at 0xFFFF_FFFF instead of
+wrapping (interface description, section 2). It is an ECO on release
+1.0's final layout: the RTL change is a patch (`eco/`) that make applies
+to a copy of the tree, and the layout change is `eco/layout.tcl`, 1,250
+hand-written gates beside the counters' step logic (specification,
+section 13). `make signoff` rebuilds and signs off release 1.0 first, then
+builds release 1.1 and signs it off with `signoff/rse_v11.toml`.
+**Release 1.1 is not released yet**: its clean `make signoff` has not been
+run. The ECO has been run on a copy of release1's database only (trial
+v11k, `runs/v11.rst`); see Status.
+
 ## Targets and measured results
 
 The table sets each target of the specification against the latest
@@ -76,16 +87,20 @@ CI runs `bash .ci/run`, which checks every tool that CI uses and calls
 lock,design,bench,coverage,mutants`, the four-state check, the
 utilization and TopMetal2 failing inputs and the mutant proofs (`make
 formal formal-bad`) and the ECO stage's failing inputs in the background,
-while the flow runs through global placement (`make gp`, 12 threads). On the global-placement database it
+and release 1.1's checks beside them (`make v11-bench`: the patched copy,
+`signoff run signoff/rse_v11.toml --only design,bench` on it, the
+counter unit benches and the saturation bench's failing inputs), while
+the flow runs through global placement (`make gp`, 12 threads). On the global-placement database it
 then runs the floorplan check and its bad input, `signoff run --early`,
 and the scan shift simulation with its failing input. Any failure fails
 CI.
 
 `make signoff` builds every stage from synthesis to GDS (`make finish`),
 then runs the ECO stage on the routed database (`make eco`, below), whose
-output is the final layout. On that layout it runs `signoff run
-signoff/rse.toml --record` (every group, both modes, slow, typical and
-fast corners) and then `make final-checks`: the floorplan check on the
+output is the final layout of release 1.0. On that layout it runs
+`signoff run signoff/rse.toml` (every group, both modes, slow, typical and
+fast corners), whose `record` group holds release 1.0's figures to
+`runs/signoff.csv` as committed, and then `make final-checks`: the floorplan check on the
 legal placement, the scan shift simulation, the clock skew and insertion
 report, the Gray pointer skew report, the 50,000-cycle lane run, the
 four-state reset check, utilization and the TopMetal2 check, each with its
@@ -94,7 +109,25 @@ failing input and a log in `build/final_checks/`. The hand-off views
 Every OpenROAD stage runs at the 12 threads that `flow/config.mk` sets.
 Run full6 took 1 h 55 min to the GDS, 57 min for the ECO stage (two
 rounds) and 21 min for the sign-off run; the own checks and the views
-follow.
+follow. A rebuild on another machine of the same kind took 5 h 08 min.
+
+Beside release 1.0's sign-off run, `make signoff` builds release 1.1
+(`make v11-build`): the patched copy in `build/v11/src` (`make v11-src`),
+the flow's synthesis of it (`make v11-synth`, variant `v11`) and the
+saturation ECO on release 1.0's final database (`make v11-layout`, which
+writes variant `v11`). It then runs `signoff run signoff/rse_v11.toml
+--record` (`make v11-signoff`), which renews release 1.1's rows of
+`runs/signoff.csv` and whose `[frozen]` table keeps ports, pins, pin
+order, outline, clock tree and placement against release 1.0's final
+database, the worst paths through the new gates (`make v11-paths`), the
+own checks whose inputs the ECO changes (`make v11-checks`: scan shift,
+clock report, utilization, TopMetal2, floorplan, four-state on the
+patched RTL), release 1.1's views (`make v11-views`, into
+`build/views_v11/`) and their port timing against release 1.0's (`make
+v11-ports`, with its failing input). The other own checks (Gray pointer
+skew, the 50,000-cycle lane run) read nothing that the ECO changes and
+run on release 1.0 only. The saturation bench (`make v11-sat
+v11-sat-bad`) runs in CI.
 
 The ECO stage reads sign-off's corner extraction of the routed database,
 sizes or buffers the drivers of pins over a limit, repairs setup and hold
@@ -214,7 +247,54 @@ Closed:
   HOME: passed; the later commits change records, documents and the
   README only).
 
-Open, and known limits:
+Release 1.1 (counter saturation ECO), closed:
+
+- The RTL change and the model and bench changes that go with it are
+  `eco/counter_saturation.patch`, which `make v11-src` applies to a copy
+  of the tree; release 1.0's RTL, constraints, flow and ECO stage are
+  unchanged, and `make signoff` still rebuilds and signs off release 1.0.
+  The specification (sections 10 and 13) and the interface description
+  (sections 2 and 4) state the 1.1 behaviour and that 1.0 wraps.
+- The layout change (`eco/layout.tcl`) finds the counters and their event
+  registers by query and structure, adds 50 gates a counter beside
+  release 1.0's step logic, moves no cell of release 1.0, holds every
+  clock wire and routes the changed nets incrementally. Its derivation,
+  the two changes that were rejected, and its goals (`cells_added` at
+  most 1,275, `cells_removed` 0, `cells_moved` 0, `nets_rerouted` at
+  most 3,190) are in the specification, section 13. The trials on a copy
+  of release1's database are in `runs/v11.rst`.
+- The saturation unit bench presets each counter by forcing the register
+  vector for one cycle and passes on 1.1; it fails on release 1.0's RTL
+  (which wraps) and on a mutant whose lower half keeps stepping (`make
+  v11-sat v11-sat-bad`, in CI). The patched copy passes the sign-off
+  bench in CI. The preset reaches the RTL only: in the netlists,
+  saturation rests on the `equiv` and `rtl` checks, not on simulation.
+- `make clock-estimate` sets what it needs and runs from a new shell with
+  only the setup below; on release1's database it repeats release1's
+  recorded figures (design review, H1).
+- A rebuild of release 1.0 on this machine (run rb10, commit b66305f,
+  clean clone, 12 threads) repeated run full6's databases byte for byte
+  through the GDS of the flow, which shows that the flow repeats on one
+  machine at the pinned thread count; a rebuild on another machine
+  repeated the verdict within the `record` check but not figure for
+  figure (design review, H4).
+
+Release 1.1, open:
+
+- The clean `make signoff` that builds and signs off release 1.0 and
+  release 1.1 from one commit has not been run; it needs about five hours
+  and is the first step of the next session. Until then release 1.1 is
+  not signed off and not released, and `runs/signoff.csv` holds release
+  1.0's rows only.
+- The four-state bench on a final netlist (`make fourstate-netlist`)
+  fails on release 1.0's netlist as on 1.1's: `scan_out`, tied to 0 in
+  the RTL, carries each chain's last register in the netlist, and chains
+  0, 8 and 9 end on registers without reset (design review, H5). The own
+  four-state check stays on the RTL, as in release 1.0.
+- Release 1.0 holds no spare cells, so release 1.1 places cells; a
+  metal-only change needs spares in a later base build (H2).
+
+Release 1.0, open, and known limits:
 
 - The ECO stage's own fanout count differs from sign-off's: it counted 9
   loads at `fanout66297/X` where sign-off counts 6, and it made run full6
