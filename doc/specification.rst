@@ -914,11 +914,13 @@ of each segmenter, so 23 event nets serve the 25 counters. No instance or
 net of a repair or of the tree is named.
 
 The new cells start at the centre of the cells they serve and are
-legalized with every other cell locked, after the fill is lifted only
-around them. A cell that lands where a signal pin has no Metal2 track free
-of the held clock wires is moved again, as in the closure ECO stage. The
-fill is put back where no new cell went and the remaining gaps take new
-fill cells. The script stops before routing if a path through the new
+legalized with every other cell locked, after all fill is lifted as in
+the closure ECO stage. A cell that lands where a signal pin has no Metal2
+track free of the held clock wires is moved again, as in that stage, and
+so is a new cell with a held clock wire within one Metal2 pitch of a
+signal pin's shape, on the pin's tracks or those beside them. After routing and antenna repair the fill is put back
+wherever no added cell stands, and the remaining gaps take new fill
+cells. The script stops before routing if a path through the new
 gates misses setup by less than 0.10 ns or holds by less than 0.017 ns on
 its global routes, or if a new net reads more than 0.55 ns of slew there,
 45% under the limit. A net of release 1.0's cells that reads over that
@@ -951,6 +953,12 @@ half keeps stepping at 0xFFFF_FFFF (``make v11-sat-bad``).
 -----------------------
 
 The ECO's own goals follow from section 13.2 and are set before its run.
+Its ``[frozen]`` table keeps ports, pins, pin order, outline, clock tree
+and placement against release 1.0's final database as the same ``make
+signoff`` rebuilds it. It excepts nothing: no cell of release 1.0 is
+removed, and the check does not count the fill that the ECO lifts (a
+first form that excepted ``FILLER_*`` failed, since an except must match
+a change).
 
 .. table:: Goals of the ECO
 

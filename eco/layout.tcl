@@ -422,10 +422,11 @@ record $changes [format "%-22s %d %s" "cells removed" [llength $removed_cells] [
 # Placement
 # ----------------------------------------------------------------------
 
-# Each new cell starts at the mean of the cells it serves: the bits of
-# its group, its groups, its column, or its own flip-flop. Fill is taken
-# out only around the new cells, every other cell is locked, and
-# legalization puts the new cells on the nearest free sites there.
+# Each new cell starts at the mean of the cells it serves. All fill is
+# lifted, as in the closure ECO stage, so that legalization and the
+# antenna repair find free sites; every other cell is locked while the
+# new ones are legalized, and the fill goes back after routing wherever
+# no added cell stands.
 foreach inst $new_cells {
     lassign [centre [dict get $anchors [$inst getName]]] x y
     set width [[$inst getMaster] getWidth]
@@ -434,26 +435,54 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
-foreach inst $new_cells {
-    lassign [$inst getLocation] x y
-    set x0 [expr {min($x0, $x)}]; set y0 [expr {min($y0, $y)}]
-    set x1 [expr {max($x1, $x)}]; set y1 [expr {max($y1, $y)}]
-}
-set margin [expr {round($::env(V11_FILL_MARGIN) * $dbu)}]
-set area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-
 set removed_fill {}
 foreach inst [$block getInsts] {
     if {![is_filler $inst]} { continue }
-    set box [$inst getBBox]
-    lassign $area ax0 ay0 ax1 ay1
-    if {[$box xMax] <= $ax0 || [$box xMin] >= $ax1 || [$box yMax] <= $ay0 || [$box yMin] >= $ay1} { continue }
     lappend removed_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     odb::dbInst_destroy $inst
 }
-record $changes [format "%-22s %d fill cells in (%.1f, %.1f) to (%.1f, %.1f) um" "fill lifted" [llength $removed_fill] \
-    {*}[lmap value $area {expr {$value / double($dbu)}}]]
+record $changes [format "%-22s %d fill cells" "fill lifted" [llength $removed_fill]]
+
+# Signal pins of a cell with a held clock segment within one Metal2 pitch
+# of their Metal1 shape, on a track over it or beside it: a stricter form
+# of the closure ECO's test (rse_blocked_pins), which asks that every
+# track over the pin be taken across the pin itself
+set metal2_grid [lsort -integer -unique [[$block findTrackGrid [[$block getTech] findLayer Metal2]] getGridX]]
+set metal2_pitch [expr {[lindex $metal2_grid 1] - [lindex $metal2_grid 0]}]
+
+proc crowded_pins { inst segments tracks pitch } {
+    lassign $segments vertical horizontal
+    set crowded {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $::held_nets [$net getName]]} { continue }
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if {[$layer getName] ne "Metal1"} { continue }
+            set x0 [$rect xMin]; set x1 [$rect xMax]
+            set y0 [$rect yMin]; set y1 [$rect yMax]
+            foreach x $tracks {
+                if {$x < $x0 - $pitch || $x > $x1 + $pitch} { continue }
+                set hit 0
+                if {[dict exists $vertical $x]} {
+                    foreach span [dict get $vertical $x] {
+                        lassign $span s0 s1
+                        if {$s1 >= $y0 - $pitch && $s0 <= $y1 + $pitch} { set hit 1; break }
+                    }
+                }
+                if {!$hit} {
+                    foreach span $horizontal {
+                        lassign $span y s0 s1
+                        if {$y >= $y0 - $pitch && $y <= $y1 + $pitch && $s0 <= $x && $s1 >= $x} { set hit 1; break }
+                    }
+                }
+                if {$hit} { lappend crowded [[$iterm getMTerm] getName]; break }
+            }
+        }
+    }
+    return [lsort -unique $crowded]
+}
 
 # Legalization moves only the given cells, with every other cell locked.
 # The closure ECO's clock-track move gives up after three legalizations;
@@ -474,6 +503,31 @@ proc legalize { free label } {
     for {set call 1} {[catch {rse_clear_clock_tracks $::block} message]} {incr call} {
         if {$call >= 4 || ![string match "*after three legalizations*" $message]} { error $message }
         record $::changes [format "%-22s %s" "clock tracks again" $message]
+    }
+
+    # A new cell with a held clock wire within one Metal2 pitch of a signal
+    # pin is moved as well: in trials v11l to v11n a nand2b_1 left a Metal2
+    # spacing marker against a clock net whose Metal3-to-Metal2 via landed
+    # 0.27 um above its input pin, on the pin's own track, which rerouting
+    # the clock net did not clear in 64 iterations.
+    for {set attempt 1} {1} {incr attempt} {
+        set crowded {}
+        foreach inst $free {
+            set box [$inst getBBox]
+            set pins [crowded_pins $inst $::clock_segments \
+                [rse_metal2_tracks $::block [expr {[$box xMin] - $::metal2_pitch}] [expr {[$box xMax] + $::metal2_pitch}]] \
+                $::metal2_pitch]
+            if {[llength $pins] > 0} { lappend crowded [list $inst $pins] }
+        }
+        if {[llength $crowded] == 0} { break }
+        if {$attempt > 6} { error "v11: [llength $crowded] new cells still beside clock wires after six moves" }
+        foreach entry $crowded {
+            lassign $entry inst pins
+            set box [$inst getBBox]
+            lappend ::rse_track_blockages [odb::dbBlockage_create $::block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        record $::changes [format "%-22s %d cells, move %d" "clock wire beside pin" [llength $crowded] $attempt]
+        log_cmd detailed_placement
     }
     check_placement -verbose
     foreach inst $locked {
@@ -650,30 +704,6 @@ if {[dict get $new_slack max] < $::env(V11_SETUP_MARGIN) || [dict get $new_slack
     write_kept "v11: a path through the new gates misses its margin (setup [dict get $new_slack max] ns, hold [dict get $new_slack min] ns)"
 }
 
-# Fill back where no new cell went
-set restored 0
-foreach entry $removed_fill {
-    lassign $entry name master x y orient
-    set filler_master [[ord::get_db] findMaster $master]
-    set width [$filler_master getWidth]
-    set height [$filler_master getHeight]
-    set overlap 0
-    foreach inst $new_cells {
-        set box [$inst getBBox]
-        if {[$box xMax] > $x && [$box xMin] < $x + $width && [$box yMax] > $y && [$box yMin] < $y + $height} {
-            set overlap 1
-            break
-        }
-    }
-    if {$overlap} { continue }
-    set inst [odb::dbInst_create $block $filler_master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-}
-record $changes [format "%-22s %d of %d fill cells back in place" "fill restored" $restored [llength $removed_fill]]
-
 # ----------------------------------------------------------------------
 # Changes
 # ----------------------------------------------------------------------
@@ -822,6 +852,35 @@ if {$antenna_nets > 0} {
 # ----------------------------------------------------------------------
 
 record $changes [format "%-22s %d" "track blockages removed" [rse_remove_track_blockages]]
+
+# Fill back where no added cell (gate, tap buffer or antenna diode)
+# stands; release 1.0's cells have not moved, so only those can overlap
+set added_rows [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] || [is_filler $inst]} { continue }
+    set box [$inst getBBox]
+    dict lappend added_rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach entry $removed_fill {
+    lassign $entry name master x y orient
+    set filler_master [[ord::get_db] findMaster $master]
+    set width [$filler_master getWidth]
+    set overlap 0
+    if {[dict exists $added_rows $y]} {
+        foreach span [dict get $added_rows $y] {
+            lassign $span sx0 sx1
+            if {$sx1 > $x && $sx0 < $x + $width} { set overlap 1; break }
+        }
+    }
+    if {$overlap} { continue }
+    set inst [odb::dbInst_create $block $filler_master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+record $changes [format "%-22s %d of %d fill cells back in place" "fill restored" $restored [llength $removed_fill]]
 log_cmd filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 check_placement
 global_connect

@@ -28,13 +28,16 @@ V11_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 
 V11_SLOW_CAP = $(shell sed -n 's/^export RSE_SLOW_CAP *= *//p' $(V11_ROOT)/flow/config.mk)
 V11_FAST_CAP = $(shell sed -n 's/^export RSE_FAST_CAP *= *//p' $(V11_ROOT)/flow/config.mk)
+# Paths through the new gates must meet setup on their global routes by
+# the closure ECO stage's margin for the step to extraction, and hold by
+# release 1.0's thinnest hold slack (+0.017 ns at the fast corner)
+V11_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
+V11_HOLD_FLOOR   ?= 0.017
+
 V11_SLEW_LIMIT = $(shell sed -n 's/^set_max_transition \([0-9.]*\) .*/\1/p' $(V11_ROOT)/constraints/rse_func.sdc)
 
-# Fill is lifted this far (um) around the new gates' first places
-V11_FILL_MARGIN ?= 30
-
-.PHONY: v11-src v11-synth v11-layout v11-timing v11-bench v11-sat v11-sat-bad v11-signoff \
-        v11-checks v11-views v11-build
+.PHONY: v11-src v11-synth v11-layout v11-bench v11-sat v11-sat-bad v11-signoff v11-paths \
+        v11-checks v11-views v11-build v11-ports v11-ports-bad fourstate-netlist
 
 # ----------------------------------------------------------------------
 # Patched copy
@@ -87,9 +90,9 @@ v11-layout:
 	V11_ROOT=$(V11_ROOT) V11_START_ODB=$(V11_START_DIR)/6_final.odb V11_CHANGES=$(V11_WORK)/changes.txt \
 	V11_CHANGED_NETS=$(V11_WORK)/changed_nets.txt V11_LOG=$(V11_LOGS)/v11_layout.log V11_KEEP_DIR=$(V11_WORK)/kept \
 	V11_SPEF_SLOW=$(V11_WORK)/start_slow.spef V11_SPEF_FAST=$(V11_WORK)/start_fast.spef \
-	V11_SLOW_CAP=$(V11_SLOW_CAP) V11_FAST_CAP=$(V11_FAST_CAP) V11_FILL_MARGIN=$(V11_FILL_MARGIN) \
-	V11_SETUP_MARGIN=0.10 V11_HOLD_FLOOR=0.017 \
-	ECO_SLEW_MARGIN=45 ECO_SLEW_LIMIT=$(V11_SLEW_LIMIT) ECO_ANTENNA_ROUNDS=3 \
+	V11_SLOW_CAP=$(V11_SLOW_CAP) V11_FAST_CAP=$(V11_FAST_CAP) \
+	V11_SETUP_MARGIN=$(V11_SETUP_MARGIN) V11_HOLD_FLOOR=$(V11_HOLD_FLOOR) \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_LIMIT=$(V11_SLEW_LIMIT) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	    $(V11_ORFS) NUM_CORES=$(V11_THREADS) run RUN_SCRIPT=$(V11_ROOT)/eco/layout.tcl RUN_LOG_NAME_STEM=v11_layout > /dev/null \
 	    || { tail -n 30 $(V11_LOGS)/v11_layout.log; exit 1; }
 	rm -f $(V11_WORK)/start_slow.spef $(V11_WORK)/start_fast.spef

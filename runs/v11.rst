@@ -44,8 +44,17 @@ cells against release 1.0's 180,003.
    v11k  as v11j, a tap buffer for each release net over   global route     +0.242 ns after the taps; count[521] still
          the margin                                                         over (0.566 ns), 0.489 ns on release1's
                                                                             extraction before any change
-   v11l  as v11k, a net still over behind its tap buffer   (running)
-         recorded and left to sign-off
+   v11l  as v11k, a net still over behind its tap buffer   antenna repair   +0.242 ns, 0.218 ns; 1,254 cells, 2,877 nets;
+         recorded and left to sign-off                                      one Metal2 spacing marker against a clock
+                                                                            leaf net through 20 + 64 iterations; the
+                                                                            antenna diodes found no free site
+   v11m  all fill lifted until after routing; a new cell   detailed route   +0.242 ns, 0.218 ns; 2 cells moved by the
+         moved if any Metal2 track over a pin is taken by                   new test; the same spacing marker as v11l
+         a clock wire                                                       after 20 iterations
+   v11n  a new cell moved if a clock wire lies on or       detailed route   +0.173 ns, 0.218 ns; 64, 20, 3 and 1 cells
+         beside a Metal2 track over a signal pin                            moved; the same marker after 5 iterations
+   v11o  a clock wire within one Metal2 pitch of a pin's   (running)
+         shape, along the track as well
    ===== ================================================= ================ ============================================
 
 2 Causes and fixes
@@ -100,3 +109,34 @@ any change, so that any new load takes them over. Their drivers are
 flip-flops that keep their size, so such a net now hands its new load to
 a buffer beside the flip-flop (v11k), as the closure ECO stage buffers a
 driver that has no larger size.
+
+Trial v11l routed with 6,282 markers after the first iteration, 199
+after the third and one from the fourth on, which stayed through the
+twenty iterations and, with the clock net rerouted, through 64 more:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:clknet_leaf_21_clock_tap_north_lower_3651_out net:_140929_
+       bbox = (3762.6200, 864.0850) - (3762.8200, 864.2150) on Layer Metal2
+
+``_140929_`` is bit 6 of counter 20's old D net, which now ends at the
+nand2b_1 ``eco_sat20_bit_6``, legalized into a 2.88 um gap beside the
+leaf buffer of that clock net. One of the two Metal2 tracks over its
+input pin carried the clock wire, so the closure ECO's test, which asks
+that every track be taken, let it stand. The antenna repair then stopped
+(DPL-0036): the script had put the fill back before routing, so its eight
+diodes found no free site. From v11m on a new cell moves when any track
+over a signal pin is taken by a held clock wire, and all fill stays
+lifted until after routing and antenna repair, as in the closure ECO
+stage. That test moved two cells in v11m but not ``eco_sat20_bit_6``,
+and the same marker came back. v11n widened the test to the tracks
+beside the pin, which moved 88 cells in four rounds, but again not that
+one, and the marker came back once more. Read from v11n's placed
+database, the clock net runs on Metal3 at y = 864.36 um and drops by a
+via to Metal2 at x = 3762.72 um, on the input pin's own track, 0.27 um
+above the pin's top edge (864.09 um): the Metal2 segment starts above the
+pin, so neither test saw it, while the via's landing and the pin's access
+stand closer than the spacing rule. From v11o a clock wire within one
+Metal2 pitch of the pin's shape, along the track as well as across it,
+moves the cell.

@@ -26,13 +26,13 @@ gds   = "$flow/results/ihp-sg13g2/rse/$variant/6_final.gds"
 # ----------------------------------------------------------------------
 
 # Everything but the counters' step logic stays as release 1.0 left it.
-# Fill is lifted around the new gates and put back where none of them
-# went, and the gaps that remain take new fill cells.
+# The ECO removes no cell of release 1.0, and the fill that it lifts
+# around its gates is not counted by the check, so nothing is excepted
+# (an except that matches no change fails).
 [frozen]
 start  = "$flow/results/ihp-sg13g2/rse/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells under the new gates are removed, and only fill is expected here"
+reason = "release 1.1 adds the counters' saturation gates on free sites and moves no cell"
 
 # The ECO's own targets, derived in the specification, section 13.5
 [[goal]]

@@ -273,11 +273,12 @@ Release 1.1 (counter saturation ECO), closed:
   only the setup below; on release1's database it repeats release1's
   recorded figures (design review, H1).
 - A rebuild of release 1.0 on this machine (run rb10, commit b66305f,
-  clean clone, 12 threads) repeated run full6's databases byte for byte
-  through the GDS of the flow, which shows that the flow repeats on one
-  machine at the pinned thread count; a rebuild on another machine
-  repeated the verdict within the `record` check but not figure for
-  figure (design review, H4).
+  clean clone, 12 threads, stopped in the closure ECO stage) gave the
+  same synthesis, floorplan, placement, tree, routed and final databases
+  as run full6, byte for byte, and the same ECO repair (`runs/rb10.rst`):
+  the flow repeats on one machine at the pinned thread count. A rebuild
+  on another machine repeated the verdict within the `record` check but
+  not figure for figure (design review, H4).
 
 Release 1.1, open:
 
