@@ -918,9 +918,9 @@ legalized with every other cell locked, after all fill is lifted as in
 the closure ECO stage. A cell that lands where a signal pin has no Metal2
 track free of the held clock wires is moved again, as in that stage, and
 so is a new cell with a held clock wire within one Metal2 pitch of a
-signal pin's shape, on the pin's tracks or those beside them. After routing and antenna repair the fill is put back
-wherever no added cell stands, and the remaining gaps take new fill
-cells. The script stops before routing if a path through the new
+signal pin's shape, on the pin's tracks or those beside them. After
+routing and antenna repair the fill is placed again, as in the closure
+ECO stage. The script stops before routing if a path through the new
 gates misses setup by less than 0.10 ns or holds by less than 0.017 ns on
 its global routes, or if a new net reads more than 0.55 ns of slew there,
 45% under the limit. A net of release 1.0's cells that reads over that

@@ -425,8 +425,7 @@ record $changes [format "%-22s %d %s" "cells removed" [llength $removed_cells] [
 # Each new cell starts at the mean of the cells it serves. All fill is
 # lifted, as in the closure ECO stage, so that legalization and the
 # antenna repair find free sites; every other cell is locked while the
-# new ones are legalized, and the fill goes back after routing wherever
-# no added cell stands.
+# new ones are legalized, and fill is placed again after routing.
 foreach inst $new_cells {
     lassign [centre [dict get $anchors [$inst getName]]] x y
     set width [[$inst getMaster] getWidth]
@@ -435,13 +434,13 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-set removed_fill {}
+set lifted 0
 foreach inst [$block getInsts] {
     if {![is_filler $inst]} { continue }
-    lappend removed_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     odb::dbInst_destroy $inst
+    incr lifted
 }
-record $changes [format "%-22s %d fill cells" "fill lifted" [llength $removed_fill]]
+record $changes [format "%-22s %d fill cells" "fill lifted" $lifted]
 
 # Signal pins of a cell with a held clock segment within one Metal2 pitch
 # of their Metal1 shape, on a track over it or beside it: a stricter form
@@ -851,37 +850,13 @@ if {$antenna_nets > 0} {
 # Fill and supplies
 # ----------------------------------------------------------------------
 
+log_cmd write_db [file join $keep_dir v11_routed.odb]
 record $changes [format "%-22s %d" "track blockages removed" [rse_remove_track_blockages]]
 
-# Fill back where no added cell (gate, tap buffer or antenna diode)
-# stands; release 1.0's cells have not moved, so only those can overlap
-set added_rows [dict create]
-foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]] || [is_filler $inst]} { continue }
-    set box [$inst getBBox]
-    dict lappend added_rows [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-foreach entry $removed_fill {
-    lassign $entry name master x y orient
-    set filler_master [[ord::get_db] findMaster $master]
-    set width [$filler_master getWidth]
-    set overlap 0
-    if {[dict exists $added_rows $y]} {
-        foreach span [dict get $added_rows $y] {
-            lassign $span sx0 sx1
-            if {$sx1 > $x && $sx0 < $x + $width} { set overlap 1; break }
-        }
-    }
-    if {$overlap} { continue }
-    set inst [odb::dbInst_create $block $filler_master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-}
-record $changes [format "%-22s %d of %d fill cells back in place" "fill restored" $restored [llength $removed_fill]]
-log_cmd filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+# Fill is placed anew, as in the closure ECO stage: the placer's grid
+# does not see instances made directly in the database, so fill put back
+# by name overlapped the new fill in trial v11o (DPL-0033)
+log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 

@@ -53,8 +53,13 @@ cells against release 1.0's 180,003.
          a clock wire                                                       after 20 iterations
    v11n  a new cell moved if a clock wire lies on or       detailed route   +0.173 ns, 0.218 ns; 64, 20, 3 and 1 cells
          beside a Metal2 track over a signal pin                            moved; the same marker after 5 iterations
-   v11o  a clock wire within one Metal2 pitch of a pin's   (running)
-         shape, along the track as well
+   v11o  a clock wire within one Metal2 pitch of a pin's   fill             +0.242 ns, 0.218 ns; 1,253 cells, 2,876 nets;
+         shape, along the track as well                                     routed with no marker after 4 iterations,
+                                                                            4 antenna diodes and no marker again; the
+                                                                            fill put back by name overlapped the new
+                                                                            fill (DPL-0033)
+   v11p  fill placed anew after routing, as in the         (running)
+         closure ECO stage; routed database kept
    ===== ================================================= ================ ============================================
 
 2 Causes and fixes
@@ -140,3 +145,17 @@ pin, so neither test saw it, while the via's landing and the pin's access
 stand closer than the spacing rule. From v11o a clock wire within one
 Metal2 pitch of the pin's shape, along the track as well as across it,
 moves the cell.
+
+Trial v11o moved 66, 20, 3 and 1 cells off the clock wires, among them
+``eco_sat20_bit_6``, and routed with no marker: 6,282 after the first
+iteration, 3,284 and 110 after the next, none after the fourth (13 min
+at 12 threads). The antenna check found 4 nets, the repair inserted 4
+diodes, and routing again left no marker and no antenna violation. The
+script then put release 1.0's fill back by name where no added cell
+stood and ran the placer's fill for the gaps; the placer's grid, built
+before, did not see the fill made directly in the database, and the
+placement check found 543,613 overlaps (DPL-0033). Release 1.1's
+``[frozen]`` check does not count fill, so the script now places all fill
+anew, as the closure ECO stage does, and writes the routed database to
+its kept folder before the fill. On v11o's placed database the placer's
+fill alone passed the placement check with 543,614 fill cells.

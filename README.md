@@ -28,12 +28,14 @@ Release 1.1 makes the 25 event counters stop at 0xFFFF_FFFF instead of
 wrapping (interface description, section 2). It is an ECO on release
 1.0's final layout: the RTL change is a patch (`eco/`) that make applies
 to a copy of the tree, and the layout change is `eco/layout.tcl`, 1,250
-hand-written gates beside the counters' step logic (specification,
-section 13). `make signoff` rebuilds and signs off release 1.0 first, then
-builds release 1.1 and signs it off with `signoff/rse_v11.toml`.
-**Release 1.1 is not released yet**: its clean `make signoff` has not been
-run. The ECO has been run on a copy of release1's database only (trial
-v11k, `runs/v11.rst`); see Status.
+hand-written gates beside the counters' step logic and a few tap buffers
+(specification, section 13). `make signoff` rebuilds and signs off
+release 1.0 first, then builds release 1.1 and signs it off with
+`signoff/rse_v11.toml`. **Release 1.1 is not signed off and not
+released**: its clean `make signoff` has not been run, and no sign-off run
+of `rse-v11` has been made yet. The ECO script has been run on copies of
+release1's database only (trials v11a to v11p, `runs/v11.rst`); see
+Status.
 
 ## Targets and measured results
 
@@ -257,8 +259,10 @@ Release 1.1 (counter saturation ECO), closed:
   (sections 2 and 4) state the 1.1 behaviour and that 1.0 wraps.
 - The layout change (`eco/layout.tcl`) finds the counters and their event
   registers by query and structure, adds 50 gates a counter beside
-  release 1.0's step logic, moves no cell of release 1.0, holds every
-  clock wire and routes the changed nets incrementally. Its derivation,
+  release 1.0's step logic and a tap buffer for each release net that its
+  new load takes over the slew margin, moves no cell of release 1.0,
+  moves new cells off held clock wires, holds every clock wire and routes
+  the changed nets incrementally. Its derivation,
   the two changes that were rejected, and its goals (`cells_added` at
   most 1,275, `cells_removed` 0, `cells_moved` 0, `nets_rerouted` at
   most 3,190) are in the specification, section 13. The trials on a copy
@@ -286,7 +290,18 @@ Release 1.1, open:
   release 1.1 from one commit has not been run; it needs about five hours
   and is the first step of the next session. Until then release 1.1 is
   not signed off and not released, and `runs/signoff.csv` holds release
-  1.0's rows only.
+  1.0's rows only. The sign-off configuration `signoff/rse_v11.toml` has
+  been run only in part: `--only design,bench` on the patched copy (in
+  CI) and `--only frozen,goals` on a trial's placed database
+  (`runs/v11_frozen_probe.txt`); equivalence, timing, electrical rules,
+  DRC and LVS of release 1.1 have not been run.
+- The ECO script's last trial on a copy of release1's database, v11o,
+  routed with no marker and no antenna violation, with setup +0.242 ns
+  and hold +0.218 ns through the new gates on global routes, and then
+  stopped at its fill step (DPL-0033). The fill step was changed to the
+  closure ECO stage's and tried alone on v11o's placed database; trial
+  v11p, the whole script with it, was running when this was written
+  (`runs/v11.rst`).
 - The four-state bench on a final netlist (`make fourstate-netlist`)
   fails on release 1.0's netlist as on 1.1's: `scan_out`, tied to 0 in
   the RTL, carries each chain's last register in the netlist, and chains
@@ -318,6 +333,10 @@ Release 1.0, open, and known limits:
   up to 0.177 ns optimistic for chip-side hold in release1 (integration
   notes, section 10).
 
-The figures above come from run full6 (release1), `make signoff` of
-commit 5b2c725; the later commits change records, documents and the
-README only.
+The figures of release 1.0 above come from run full6 (release1), `make
+signoff` of commit 5b2c725. The later commits add release 1.1 (`eco/`,
+`mk/v11.mk`, `signoff/rse_v11.toml`, the 1.1 steps of `make signoff`, the
+release 1.1 checks in CI) and fix `make clock-estimate`; they change no
+file that builds release 1.0's layout. Release 1.1's figures come from
+the trials on copies of release1's database (`runs/v11.rst`), not from a
+release run.
