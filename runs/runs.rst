@@ -47,6 +47,9 @@ design area including macros, and cells are placed instances without fill.
    H      full5 place, 1f71421 flow   global rt  -0.107   n/a       +0.150   0        n/a   3.311       121,134
    full6  5b2c725, clean clone        global rt  -0.107   n/a       +0.150   0        n/a   3.311       121,134
    full6  5b2c725, clean clone        sign-off   +0.395   0         +0.017   0        0     3.313       121,334
+   rb10   b66305f, clean clone        GDS        as full6 as full6  as full6 as full6  n/a   3.313       as full6
+   v11b   full6 copy, e gated         global rt  -0.967   n/a       +0.292   n/a      n/a   n/a         +325
+   v11o   full6 copy, 53ec0e5 script  routed     +0.242   n/a       +0.218   n/a      0     n/a         +1,253
    ====== =========================== ========== ======== ========= ======== ======== ===== =========== =========
 
 Sign-off rows give the worst setup and hold slack of any mode at any
@@ -73,6 +76,15 @@ figures at the end of global routing, on estimates scaled as sign-off's
 extraction (x1.12 at slow), which full5's global-route row was not. The full6 rows are run full6
 (release1), signed off; its sign-off row is that of the ECO stage's
 output.
+
+Row rb10 is the rebuild of release 1.0 on the machine of run full6
+(record ``rb10.rst``): its databases equal full6's byte for byte through
+the flow's GDS, and it was stopped in the closure ECO stage. Rows v11b
+and v11o are trials of release 1.1's ECO script on a copy of release1's
+database (record ``v11.rst``, which lists all sixteen): their slack is
+that of paths through the new gates on global routes, their cells those
+added, and v11o's DRC the router's markers; v11o stopped at its fill
+step, which was then changed.
 
 Rows A, B and C2 are the lane strip trials (record ``strip.rst``): A's
 figures are the flow's own at the end of global routing, C2's those of the

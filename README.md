@@ -291,10 +291,13 @@ Release 1.1, open:
   and is the first step of the next session. Until then release 1.1 is
   not signed off and not released, and `runs/signoff.csv` holds release
   1.0's rows only. The sign-off configuration `signoff/rse_v11.toml` has
-  been run only in part: `--only design,bench` on the patched copy (in
-  CI) and `--only frozen,goals` on a trial's placed database
-  (`runs/v11_frozen_probe.txt`); equivalence, timing, electrical rules,
-  DRC and LVS of release 1.1 have not been run.
+  been run only in part: lock, design, size, bench, coverage (99.68% of
+  lines, 98.26% of branches) and mutants (28 of 30, 19 of 20; the draw
+  holds one mutant of the new step logic, caught) passed on the patched
+  copy (`runs/v11_signoff_function.txt`), and `--only frozen,goals` on a
+  trial's placed database (`runs/v11_frozen_probe.txt`). Gate-level
+  simulation, equivalence, timing, electrical rules, DRC and LVS of
+  release 1.1 have not been run.
 - The ECO script's last trial on a copy of release1's database, v11o,
   routed with no marker and no antenna violation, with setup +0.242 ns
   and hold +0.218 ns through the new gates on global routes, and then
