@@ -471,9 +471,9 @@ section 13, and in the run records of release 1.1.
    |      |                                          |          | figure.                                  |                                |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
    | H5   | The four-state bench run on release      | minor    | None in release 1.1: the chains are      | ``make fourstate-netlist`` on  |
-   |      | 1.0's final netlist instead of its RTL   |          | stitched by release 1.0's flow, which    | release 1.0's and 1.1's final  |
-   |      | (``make fourstate-netlist``) reports     |          | the ECO leaves as it is. A later base    | netlists, failing on both (a   |
-   |      | ``scan_out`` unknown after reset. The    |          | build ends every chain on a register     | listed miss). The own          |
+   |      | 1.0's final netlist instead of its RTL   |          | stitched by release 1.0's flow, which    | release 1.0's final netlist,   |
+   |      | (``make fourstate-netlist``) reports     |          | the ECO leaves as it is. A later base    | failing (a listed miss), and   |
+   |      | ``scan_out`` unknown after reset. The    |          | build ends every chain on a register     | on 1.1's once built. The own   |
    |      | RTL ties ``scan_out`` to 0, while in the |          | that reset clears, or gates ``scan_out`` | four-state check stays on the  |
    |      | netlist each bit carries the last        |          | with ``scan_en``.                        | RTL, as in release 1.0.        |
    |      | register of its chain, and some chains   |          |                                          |                                |

@@ -239,9 +239,9 @@ v11-ports-bad:
 # ----------------------------------------------------------------------
 
 # The four-state bench on a final netlist in place of the RTL, with the
-# kit's cell models. It fails on release 1.0's netlist as on 1.1's:
-# scan_out, tied to 0 in the RTL, carries the last register of each
-# chain in the netlist (a listed miss, design review section 8).
+# kit's cell models. It fails on release 1.0's netlist: scan_out, tied
+# to 0 in the RTL, carries the last register of each chain in the
+# netlist (a listed miss, design review section 8).
 FOURSTATE_NETLIST ?= $(V11_RESULTS)/6_final.v
 FOURSTATE_NETLIST_BUILD ?= $(CURDIR)/$(V11_DIR)/fourstate_netlist
 

@@ -306,9 +306,11 @@ Release 1.1, open:
   v11p, the whole script with it, was running when this was written
   (`runs/v11.rst`).
 - The four-state bench on a final netlist (`make fourstate-netlist`)
-  fails on release 1.0's netlist as on 1.1's: `scan_out`, tied to 0 in
-  the RTL, carries each chain's last register in the netlist, and chains
-  0, 8 and 9 end on registers without reset (design review, H5). The own
+  fails on release 1.0's netlist (`runs/v11_fourstate_netlist.txt`):
+  `scan_out`, tied to 0 in the RTL, carries each chain's last register in
+  the netlist, and chains 0, 8 and 9 end on registers without reset
+  (design review, H5). Release 1.1 keeps 1.0's chains, so its netlist is
+  expected to fail the same way; it has not been run on one yet. The own
   four-state check stays on the RTL, as in release 1.0.
 - Release 1.0 holds no spare cells, so release 1.1 places cells; a
   metal-only change needs spares in a later base build (H2).
