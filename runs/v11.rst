@@ -58,8 +58,9 @@ cells against release 1.0's 180,003.
                                                                             4 antenna diodes and no marker again; the
                                                                             fill put back by name overlapped the new
                                                                             fill (DPL-0033)
-   v11p  fill placed anew after routing, as in the         (running)
-         closure ECO stage; routed database kept
+   v11p  fill placed anew after routing, as in the         final database   +0.242 ns, 0.218 ns; 1,253 cells, 2,876 nets,
+         closure ECO stage; routed database kept                            no marker, no antenna violation, fill
+                                                                            placed, report and GDS written
    ===== ================================================= ================ ============================================
 
 2 Causes and fixes
@@ -159,3 +160,12 @@ placement check found 543,613 overlaps (DPL-0033). Release 1.1's
 anew, as the closure ECO stage does, and writes the routed database to
 its kept folder before the fill. On v11o's placed database the placer's
 fill alone passed the placement check with 543,614 fill cells.
+
+Trial v11p ran the whole script of commit 915859b on a fresh copy and
+repeated v11o up to its fill, line for line in the script's record
+(``runs/v11p_changes.txt``): 1,250 gates and 3 tap buffers, 2,876 nets
+rerouted, no release 1.0 cell moved or resized, no clock cell changed,
+no router marker and no antenna violation after one repair round. The
+fill was placed, and the flow's final report and GDS were written (about
+45 min from start at 12 threads). Its sign-off run was not made in this
+session.

@@ -298,13 +298,13 @@ Release 1.1, open:
   trial's placed database (`runs/v11_frozen_probe.txt`). Gate-level
   simulation, equivalence, timing, electrical rules, DRC and LVS of
   release 1.1 have not been run.
-- The ECO script's last trial on a copy of release1's database, v11o,
-  routed with no marker and no antenna violation, with setup +0.242 ns
-  and hold +0.218 ns through the new gates on global routes, and then
-  stopped at its fill step (DPL-0033). The fill step was changed to the
-  closure ECO stage's and tried alone on v11o's placed database; trial
-  v11p, the whole script with it, was running when this was written
-  (`runs/v11.rst`).
+- The ECO script's last trial on a copy of release1's database, v11p
+  (the script as committed), added 1,250 gates and 3 tap buffers, moved
+  no cell of release 1.0, kept setup +0.242 ns and hold +0.218 ns
+  through the new gates on global routes, routed with no marker and no
+  antenna violation, and wrote the final database and GDS
+  (`runs/v11.rst`, `runs/v11p_changes.txt`). No full sign-off run of it
+  has been made.
 - The four-state bench on a final netlist (`make fourstate-netlist`)
   fails on release 1.0's netlist (`runs/v11_fourstate_netlist.txt`):
   `scan_out`, tied to 0 in the RTL, carries each chain's last register in
