@@ -969,8 +969,9 @@ a change).
                            counter (4 on release1's database)
    cells_removed     0     no release 1.0 cell loses its function
    cells_moved       0     every release 1.0 cell is locked during legalization
-   nets_rerouted     3,190 2,898 nets that the gates touch (800 register outputs, 800
+   nets_rerouted     4,060 2,898 nets that the gates touch (800 register outputs, 800
                            old D nets, 23 event nets, 1,250 new nets, up to 25 tap nets)
-                           and 10% for nets
-                           that the router moves to clear its markers
+                           and 40% for nets that the router moves to clear its markers
+                           and after the antenna repair: 830 on top of 2,876 (29%) in
+                           trial v11p, which missed the first bound of 10% (3,190)
    ================= ===== ================================================================

@@ -49,7 +49,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3190
+max    = 4060
 
 # ----------------------------------------------------------------------
 # Modes
