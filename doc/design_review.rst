@@ -427,8 +427,10 @@ the run that cover them are described in the run record of run full6.
 8 Findings on release 1.0
 =========================
 
-Release 1.0 (run full6) was reviewed before the counter saturation change
-of release 1.1 was made as an ECO on its layout. The findings are below;
+Release 1.0 (run full6) was reviewed while the counter saturation ECO of
+release 1.1 was worked out on its netlist and layout; release 1.1 is now
+made on the current design's layout (specification, section 13). The
+findings are below;
 H5 was found while the four-state bench was first run on a netlist for
 release 1.1.
 The ECO and the runs that cover them are described in the specification,

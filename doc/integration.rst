@@ -645,13 +645,14 @@ stated in the section given.
 
 Release 1.1 changes only the event counters, which stop at 0xFFFF_FFFF
 (interface description, section 2), by gates added beside the counters on
-release 1.0's layout (specification, section 13). Nothing at the block's
-boundary changes: the ports, pin shapes and their order, the outline,
-the supply pins, the clock tree and the place of every release 1.0 cell
-are held by release 1.1's ``[frozen]`` table, so sections 1 to 9 and 11
-hold for release 1.1 as written. Its views are written by ``make
-v11-views`` into ``build/views_v11/`` and compared arc by arc with release
-1.0's by ``make v11-ports``, which fails on any arc that moves by more
-than 0.005 ns. The figures of that comparison come from release 1.1's
+the final layout that ``make signoff`` builds; the specification, section
+13, states what release 1.1 is made from. Nothing at the block's boundary
+changes: the ports, pin shapes and their order, the outline, the supply
+pins, the clock tree and the place of every cell of that layout are held
+by release 1.1's ``[frozen]`` table, so sections 1 to 9 and 11 hold for
+release 1.1 as written. Its views are written by ``make v11-views`` into
+``build/views_v11/``, and ``make v11-ports`` compares them arc by arc with
+the views of the design that ``make signoff`` builds and fails on any arc
+that moves by more than 0.005 ns. The figures of that comparison come from release 1.1's
 release run, which has not been made yet.
 

@@ -570,9 +570,10 @@ register map and the access rules are in the interface description.
 Each of the 25 event counters registers its event pulse and steps one cycle
 later, in two 16-bit halves, the upper one on the lower one's carry. From
 release 1.1 a counter at 0xFFFF_FFFF takes no step and holds until it is
-cleared, while release 1.0 wraps to 0. A clear loads 0, or 1 when the
-counter's event falls in the same cycle, whatever the counter held. Release
-1.1 is made as an ECO on release 1.0's layout (section 13).
+cleared, while release 1.0 and the design without the release 1.1 patch
+wrap to 0. A clear loads 0, or 1 when the counter's event falls in the
+same cycle, whatever the counter held. Section 13 states what release 1.1
+is made from and how it is built.
 
 11 Budgets
 ==========
@@ -862,9 +863,19 @@ belongs to the chip. Signals route on Metal1 to TopMetal1.
 =====================================
 
 Release 1.1 makes every event counter stop at 0xFFFF_FFFF (section 10). It
-is made as an ECO on release 1.0's final layout, so release 1.0's RTL,
-constraints, flow and ECO stage are unchanged and ``make signoff`` still
-rebuilds and signs off release 1.0 first.
+is made from the current design, the one that ``make signoff`` builds and
+signs off, with the bank priority of section 8 (return latency at most 12
+cycles), and not from release 1.0. ``make v11-src`` applies the counter
+patch to a copy of the current tree, and ``make v11-release`` makes the ECO
+on the final layout that ``make signoff`` has built (variant ``eco``),
+called the base layout below. ``make signoff`` does not build release 1.1:
+it builds and signs off the current design alone, and release 1.1 leaves
+that design's RTL, constraints, flow and closure ECO stage unchanged. The
+gates of section 13.2, the margins of section 13.3 and trials v11a to v11p
+were worked out on release 1.0's netlist and final database (release1),
+whose counter logic comes from the same register unit RTL, and the
+figures in sections 13.2 to 13.5 come from there: the ECO has not yet been
+run on a base layout.
 
 13.1 RTL
 --------
@@ -875,16 +886,18 @@ steps on ``step = event_seen & ~(&count)`` instead of its event, in both
 halves, and its clear still loads the event. The patch also makes the
 reference model's counters stop at 0xFFFF_FFFF, makes the register unit
 bench's count model saturate, and adds the saturation unit bench
-(section 13.4). The flow's own synthesis of the patched RTL, with release
-1.0's settings, is the reference netlist of the ECO's equivalence check.
+(section 13.4). The flow's own synthesis of the patched RTL, with the
+design's synthesis settings, is the reference netlist of the ECO's
+equivalence check.
 
 13.2 Layout change
 ------------------
 
 The gates are written by hand, from the function of the patched RTL and
-the structure of release 1.0's netlist, for each of the 25 counters as
+the structure of the counters' step logic, for each of the 25 counters as
 given below. Here q is the counter's 32 register outputs, e its event
-register's output and d the D inputs that release 1.0's logic computes.
+register's output and d the D inputs that the base layout's step logic
+computes.
 
 .. table:: Gates of one counter
 
@@ -899,18 +912,18 @@ register's output and d the D inputs that release 1.0's logic computes.
    bit n input      d[n] | ~fix_n        31    sg13g2_nand2b_1, n = 1 to 31
    ================ ==================== ===== ===================================
 
-A register or event net of release 1.0 that reads over the slew margin
+A register or event net of the base layout that reads over the slew margin
 (section 13.3) with its new load hands that load to a tap buffer
-(sg13g2_buf_2) beside its driver, since release 1.0's cells keep their
+(sg13g2_buf_2) beside its driver, since the base layout's cells keep their
 size. On release1's database 4 of the 823 nets needed one (trial v11j).
 
-At 0xFFFF_FFFF with an event and no clear, release 1.0's logic wraps every
+At 0xFFFF_FFFF with an event and no clear, the step logic wraps every
 d to 0, and the gates force each bit back to 1. With a clear in that cycle
 d is 1 at bit 0 and 0 elsewhere, which is already release 1.1's value, so
 d[0] switches the fix off. In every other case held is 0 and d passes
 unchanged. The 25 counters take 1,250 cells and no register.
 
-Release 1.0's step logic ripples from the event and bits 0 to 2 through
+The step logic ripples from the event and bits 0 to 2 through
 all 32 bits, and its latest counter input has 0.53 ns of setup slack at
 the slow corner. The gates therefore run beside the ripple, which gains
 only the nand2b at its end, chosen for its fall delay (0.13 ns against
@@ -923,7 +936,7 @@ their side's centre. Each gate sits at the centre of the bits it serves,
 the and3 at the event register. The fix reaches each eight bits through
 their own buffer, which keeps every new net to eight loads or fewer. The fix is driven by nand2b, whose
 rising output suits the long wire across half a counter better than the
-two series pull-up transistors of a nor2b. Release 1.0's gate that drives
+two series pull-up transistors of a nor2b. The gate that drives
 d[0] is small (an xor2_1 in counter 2), so the fix gates take d[0] from a
 buffer beside it. A group that holds bit 0, 1 or 2,
 the ripple's heads, has its and4 at the lowest of them, so that their
@@ -932,10 +945,10 @@ outputs carry little more wire than before.
 Two other changes were rejected. Copying the patched synthesis's cones
 into the layout would replace most of the counter logic: the flow's
 synthesis puts 7,982 cells in the fan-in cones of the 800 counter
-registers in release 1.0 and 9,395 in release 1.1, of which at least 1,760
-are of masters that 1.0's cones lack (``eco/cones.py``), and their names
-and structure differ throughout. Gating e itself, at the head of release
-1.0's step logic, is smaller, 13 cells a counter (325 in all), but that logic
+registers without the patch and 9,395 with it, of which at least 1,760
+are of masters that the unpatched cones lack (``eco/cones.py``), and their names
+and structure differ throughout. Gating e itself, at the head of the
+step logic, is smaller, 13 cells a counter (325 in all), but that logic
 ripples from e through all 32 bits in about 6.3 ns at the slow corner, and
 the 32-input AND ahead of it left a setup slack of -0.967 ns on global
 routes (trial v11b).
@@ -943,7 +956,7 @@ routes (trial v11b).
 13.3 ECO procedure
 ------------------
 
-``eco/layout.tcl`` runs on release 1.0's final database (variant ``eco``)
+``eco/layout.tcl`` runs on the base layout's final database (variant ``eco``)
 and writes variant ``v11``. It finds every object by query: the counter
 registers by the names that synthesis gives them (``u_regs.count[32n to
 32n+31]``), and each counter's event register as the ``u_regs.event_seen``
@@ -962,7 +975,7 @@ routing and antenna repair the fill is placed again, as in the closure
 ECO stage. The script stops before routing if a path through the new
 gates misses setup by less than 0.10 ns or holds by less than 0.017 ns on
 its global routes, or if a new net reads more than 0.55 ns of slew there,
-45% under the limit. A net of release 1.0's cells that reads over that
+45% under the limit. A net of the base layout's cells that reads over that
 margin hands its new load to a tap buffer (section 13.2). One still over
 it behind its buffer is recorded and left to sign-off's electrical group,
 since its driver keeps its size and its new load is only the buffer's
@@ -985,7 +998,7 @@ strobes, and carried from 0x0000_FFFF and 0xFFFE_FFFF. The preset reaches
 the RTL only, so the netlists are covered for saturation by the
 equivalence checks (``equiv`` against the patched synthesis, ``rtl``
 against the patched RTL) and not by simulation. The bench must fail on
-release 1.0's RTL, which wraps, and on a copy of release 1.1 whose lower
+the tree's unpatched RTL, which wraps, and on a copy of release 1.1 whose lower
 half keeps stepping at 0xFFFF_FFFF (``make v11-sat-bad``).
 
 13.5 Targets of the ECO
@@ -993,8 +1006,8 @@ half keeps stepping at 0xFFFF_FFFF (``make v11-sat-bad``).
 
 The ECO's own goals follow from section 13.2 and are set before its run.
 Its ``[frozen]`` table keeps ports, pins, pin order, outline, clock tree
-and placement against release 1.0's final database as the same ``make
-signoff`` rebuilds it. It excepts nothing: no cell of release 1.0 is
+and placement against the base layout's final database, as ``make
+signoff`` has built it. It excepts nothing: no cell of the base layout is
 removed, and the check does not count the fill that the ECO lifts (a
 first form that excepted ``FILLER_*`` failed, since an except must match
 a change).
@@ -1006,8 +1019,8 @@ a change).
    ================= ===== ================================================================
    cells_added       1,275 50 gates for each of 25 counters, and up to one tap buffer a
                            counter (4 on release1's database)
-   cells_removed     0     no release 1.0 cell loses its function
-   cells_moved       0     every release 1.0 cell is locked during legalization
+   cells_removed     0     no cell of the base layout loses its function
+   cells_moved       0     every cell of the base layout is locked during legalization
    nets_rerouted     4,060 2,898 nets that the gates touch (800 register outputs, 800
                            old D nets, 23 event nets, 1,250 new nets, up to 25 tap nets)
                            and 40% for nets that the router moves to clear its markers

@@ -1,5 +1,5 @@
 # ======================================================================
-# layout.tcl  counter saturation patched into the release 1.0 layout
+# layout.tcl  counter saturation patched into the final layout of make signoff
 # ======================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -210,20 +210,20 @@ log_cmd global_route -start_incremental
 # ----------------------------------------------------------------------
 
 # For each counter, with q its 32 flip-flop outputs, e its event net and
-# d the D inputs that release 1.0's logic computes:
+# d the D inputs that the layout's step logic computes:
 #   held        = e & (&q)          ten and4 on the bits, then and3 with e
 #   bit 0       = d[0] | held       or2
 #   fix_n       = d[0] | ~held      nand2b, one for each half of the bits
 #                                   and a buffer for each eight bits
 #   bit n       = d[n] | ~fix_n     nand2b for each of bits 1 to 31
-# At all ones with an event and no clear, 1.0's logic wraps every d to 0,
+# At all ones with an event and no clear, the step logic wraps every d to 0,
 # and the gates force the bits back to 1. With a clear in that cycle d is
 # 1 at bit 0 and 0 elsewhere, which is already 1.1's value, so d[0]
 # switches the fix off. Elsewhere held is 0 and d passes unchanged. The
 # fix reaches the 31 bits, spread over up to 470 by 280 um, through two
 # nand2b and four buffers, so that no net has more than eight loads.
 #
-# Gating e itself, at the head of release 1.0's step logic, would be far
+# Gating e itself, at the head of the step logic, would be far
 # fewer gates, but that logic ripples from e and bits 0 to 2 through all
 # 32 bits in about 6.3 ns at the slow corner, and the 32-input AND ahead
 # of it left -0.967 ns on global routes (trial v11b). Here the AND runs
@@ -381,7 +381,7 @@ foreach counter $counters {
     [$first_bit findITerm D] connect $new_d
     add_cell or2_2 ${stem}_bit_0 [dict create A $first_d B $held X $new_d] [list [inst_centre $first_bit]]
 
-    # Release 1.0's gate of bit 0 drives its copy for the fix gates through
+    # The layout's gate of bit 0 drives its copy for the fix gates through
     # a buffer beside it (an xor2_1 read 1.24 ns of slew on the two fix
     # gates' wire without one, trial v11h)
     set first_copy [add_net ${stem}_d0_copy]
@@ -621,7 +621,7 @@ if {$over > 0} {
 }
 record $changes [format "%-22s every new net at most %.3f ns" "slew margin" $slew_limit]
 
-# Nets of release 1.0's cells that the ECO changed are held to the same
+# Nets of the layout's own cells that the ECO changed are held to the same
 # margin. Those cells keep their size, so a register or event net over it
 # hands its new load to a buffer beside its driver (tap buffer), as the
 # closure ECO buffers a driver of the one size.
@@ -698,7 +698,7 @@ report_checks -through $new_pins -path_delay min -corner fast -fields {slew cap 
 
 # A path through the new gates must meet setup with the margin that the
 # closure ECO keeps for the step from global route to extraction, and
-# hold by at least release 1.0's thinnest hold slack.
+# hold by at least the floor set from release 1.0's thinnest hold slack.
 if {[dict get $new_slack max] < $::env(V11_SETUP_MARGIN) || [dict get $new_slack min] < $::env(V11_HOLD_FLOOR)} {
     write_kept "v11: a path through the new gates misses its margin (setup [dict get $new_slack max] ns, hold [dict get $new_slack min] ns)"
 }

@@ -4,7 +4,7 @@
 # ======================================================================
 """Compare the port timing of two hand-off view sets, as written by
 make views (port_timing.tsv), arc by arc: each model figure of release
-1.1 less release 1.0's, with the largest change for each kind of arc.
+1.1 less that of the design it is made from, with the largest change for each kind of arc.
 Fails when an arc is missing from either set or changes by more than
 the tolerance."""
 

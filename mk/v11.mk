@@ -15,7 +15,8 @@ V11_PATCH    = $(V11_ROOT)/eco/counter_saturation.patch
 V11_MUTANT   = $(V11_ROOT)/tests/cases/v11_mutant/lower_half.patch
 V11_CONFIG   = signoff/rse_v11.toml
 
-# Layout: release 1.0's final database in, variant v11 out
+# Layout: the final database that make signoff has built (variant eco)
+# in, variant v11 out
 V11_FLOW_BUILD ?= $(or $(FLOW_BUILD),$(V11_ROOT)/build/rse)
 V11_START_DIR  ?= $(V11_FLOW_BUILD)/results/ihp-sg13g2/rse/eco
 V11_RESULTS     = $(V11_FLOW_BUILD)/results/ihp-sg13g2/rse/v11
@@ -30,7 +31,8 @@ V11_SLOW_CAP = $(shell sed -n 's/^export RSE_SLOW_CAP *= *//p' $(V11_ROOT)/flow/
 V11_FAST_CAP = $(shell sed -n 's/^export RSE_FAST_CAP *= *//p' $(V11_ROOT)/flow/config.mk)
 # Paths through the new gates must meet setup on their global routes by
 # the closure ECO stage's margin for the step to extraction, and hold by
-# release 1.0's thinnest hold slack (+0.017 ns at the fast corner)
+# +0.017 ns, release 1.0's thinnest hold slack at the fast corner, where
+# the margins were worked out (specification, section 13)
 V11_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
 V11_HOLD_FLOOR   ?= 0.017
 
@@ -131,7 +133,7 @@ v11-sat:
 	! grep -q "BENCH FAIL\|%Error" $(V11_DIR)/unit_regs/sim.log
 	grep -q "PASS" $(V11_DIR)/unit_regs/last.txt
 
-# Release 1.0's RTL, which wraps, and a copy of 1.1 whose lower half keeps
+# The tree's unpatched RTL, which wraps, and a copy of 1.1 whose lower half keeps
 # stepping at all ones must both fail the saturation bench.
 v11-sat-bad:
 	$(call v11_unit_run,$(V11_ROOT)/rtl,$(V11_SRC)/tests/unit/rse_regs_sat_tb.sv,$(V11_DIR)/sat_v10)
@@ -149,8 +151,8 @@ v11-bench:
 	$(SIGNOFF) run $(V11_CONFIG) -j 4 --only design,bench --out build/signoff/ci_v11_bench
 	$(MAKE) --no-print-directory v11-sat v11-sat-bad
 
-# Patched copy, its synthesis and the layout, beside release 1.0's
-# sign-off in make signoff
+# Patched copy, its synthesis and the layout on the final database that
+# make signoff has built (make v11-release, outside make signoff)
 v11-build:
 	$(MAKE) --no-print-directory v11-src
 	$(MAKE) --no-print-directory v11-synth
@@ -218,7 +220,8 @@ V11_VIEWS_OUT = $(CURDIR)/build/views_v11
 v11-views:
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=v11 VIEWS_BUILD=$(V11_FLOW_BUILD) VIEWS_OUT=$(V11_VIEWS_OUT)
 
-# Release 1.1's port timing against release 1.0's, arc by arc
+# Release 1.1's port timing against that of the design that make signoff
+# builds, arc by arc
 V11_PORTS_BEFORE ?= $(CURDIR)/build/views/port_timing.tsv
 
 v11-ports:

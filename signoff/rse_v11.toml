@@ -9,8 +9,9 @@ design  = "build/v11/design.json"
 # cfg_clk is divided from core_clk by the chip and timed with it.
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# Release 1.1 is the counter saturation ECO on release 1.0's final
-# layout (variant eco), written as variant v11 of the same build. Its
+# Release 1.1 is the counter saturation ECO on the final layout that
+# make signoff has built from the current tree (variant eco), written as
+# variant v11 of the same build (specification, section 13). Its
 # reference netlist is the flow's synthesis of the patched RTL.
 [vars]
 flow    = "build/rse"
@@ -25,9 +26,9 @@ gds   = "$flow/results/ihp-sg13g2/rse/$variant/6_final.gds"
 # ECO
 # ----------------------------------------------------------------------
 
-# Everything but the counters' step logic stays as release 1.0 left it.
-# The ECO removes no cell of release 1.0, and the fill that it lifts
-# around its gates is not counted by the check, so nothing is excepted
+# Everything but the counters' step logic stays as that layout left it.
+# The ECO removes no cell of it, and the fill that it lifts around its
+# gates is not counted by the check, so nothing is excepted
 # (an except that matches no change fails).
 [frozen]
 start  = "$flow/results/ihp-sg13g2/rse/eco/6_final.odb"

@@ -39,13 +39,16 @@ and set pins of the registers that cross between core_clk and cfg_clk
 release note has been written for the design yet.
 
 Release 1.1 makes the 25 event counters stop at 0xFFFF_FFFF instead of
-wrapping (interface description, section 2). It is an ECO on a final
-layout: the RTL change is a patch (`eco/`) that make applies to a copy of
-the tree, and the layout change is `eco/layout.tcl`, 1,250 hand-written
-gates beside the counters' step logic and a few tap buffers
-(specification, section 13). **Release 1.1 is not signed off and not
-released**: the ECO script has been run on copies of release1's database
-only (trials v11a to v11p, `runs/v11.rst`); see Status.
+wrapping (interface description, section 2). It is made from the current
+design, with the repaired crossbar, not from release 1.0: the RTL change
+is a patch (`eco/`) that `make v11-src` applies to a copy of the current
+tree, and the layout change is `eco/layout.tcl`, 1,250 hand-written gates
+beside the counters' step logic and a few tap buffers, which `make
+v11-release` places on the final layout that `make signoff` has built
+(specification, section 13). `make signoff` does not build release 1.1.
+**Release 1.1 is not signed off and not released**: the ECO script has
+been run on copies of release1's database only (trials v11a to v11p,
+`runs/v11.rst`); see Status.
 
 ## Targets and measured results
 
@@ -296,21 +299,21 @@ Release 1.1 (counter saturation ECO), closed:
   The specification (sections 10 and 13) and the interface description
   (sections 2 and 4) state the 1.1 behaviour and that 1.0 wraps.
 - The layout change (`eco/layout.tcl`) finds the counters and their event
-  registers by query and structure, adds 50 gates a counter beside
-  release 1.0's step logic and a tap buffer for each release net that its
-  new load takes over the slew margin, moves no cell of release 1.0,
-  moves new cells off held clock wires, holds every clock wire and routes
-  the changed nets incrementally. Its derivation,
-  the two changes that were rejected, and its goals (`cells_added` at
-  most 1,275, `cells_removed` 0, `cells_moved` 0, `nets_rerouted` at
-  most 4,060) are in the specification, section 13. The trials on a copy
-  of release1's database are in `runs/v11.rst`.
+  registers by query and structure, adds 50 gates a counter beside the
+  step logic of the final layout that `make signoff` has built and a tap
+  buffer for each net of that layout that its new load takes over the slew
+  margin, moves no cell of it, moves new cells off held clock wires, holds
+  every clock wire and routes the changed nets incrementally. Its
+  derivation, the two changes that were rejected, and its goals
+  (`cells_added` at most 1,275, `cells_removed` 0, `cells_moved` 0,
+  `nets_rerouted` at most 4,060) are in the specification, section 13. The
+  trials on a copy of release1's database are in `runs/v11.rst`.
 - The saturation unit bench presets each counter by forcing the register
-  vector for one cycle and passes on 1.1; it fails on release 1.0's RTL
-  (which wraps) and on a mutant whose lower half keeps stepping (`make
-  v11-sat v11-sat-bad`, in CI). The patched copy passes the sign-off
-  bench in CI. The preset reaches the RTL only: in the netlists,
-  saturation rests on the `equiv` and `rtl` checks, not on simulation.
+  vector for one cycle and passes on 1.1; it fails on the tree's unpatched
+  RTL (which wraps) and on a mutant whose lower half keeps stepping (`make
+  v11-sat v11-sat-bad`, in CI). The patched copy passes the sign-off bench
+  in CI. The preset reaches the RTL only: in the netlists, saturation
+  rests on the `equiv` and `rtl` checks, not on simulation.
 - `make clock-estimate` sets what it needs and runs from a new shell with
   only the setup below; on release1's database it repeats release1's
   recorded figures (design review, H1).
@@ -363,5 +366,5 @@ Open, and known limits:
   both edges (integration notes, section 10).
 
 The layout figures above come from run full7, whose sign-off, own checks
-and views are those of commit addf55d. The later commits change
+and views are those of commit 6816f1f. The later commits change
 documents, records and this README only.
