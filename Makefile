@@ -58,14 +58,17 @@ signoff: finish
 
 # The sign-off run on the ECO stage's output, which renews the design's rows
 # of runs/signoff.csv, the project's own checks and the hand-off views. The
-# checks that read no extraction run beside the sign-off run, and the three
-# that time its corner SPEFs run side by side after it. A miss in any of
-# them fails the target.
+# checks that read no extraction run beside the sign-off run (the strict
+# antenna check in a job of its own, since its deck takes over half an hour),
+# and the three that time its corner SPEFs run side by side after it. A
+# miss in any of them fails the target.
 final-signoff:
 	status=0; \
 	{ $(MAKE) --no-print-directory views views-check-bad > $(BUILD)/views.log 2>&1; } & views=$$!; \
 	{ $(MAKE) --no-print-directory final-checks FINAL_CHECKS="$(FINAL_CHECKS_LAYOUT)" FINAL_SUMMARY=layout \
 	    > $(BUILD)/final_checks_layout.log 2>&1; } & layout=$$!; \
+	{ $(MAKE) --no-print-directory final-checks FINAL_CHECKS="$(FINAL_CHECKS_ANTENNA)" FINAL_SUMMARY=antenna \
+	    > $(BUILD)/final_checks_antenna.log 2>&1; } & antenna=$$!; \
 	$(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
 	timing=; for check in $(FINAL_CHECKS_TIMING_GROUPS); do \
 	    { $(MAKE) --no-print-directory final-checks FINAL_CHECKS="$$check $$check-bad" FINAL_SUMMARY=$$check \
@@ -75,6 +78,8 @@ final-signoff:
 	for check in $(FINAL_CHECKS_TIMING_GROUPS); do cat $(BUILD)/final_checks_$$check.log; done; \
 	wait $$layout || status=1; \
 	cat $(BUILD)/final_checks_layout.log; \
+	wait $$antenna || status=1; \
+	cat $(BUILD)/final_checks_antenna.log; \
 	wait $$views || status=1; \
 	tail -n 20 $(BUILD)/views.log; \
 	exit $$status
@@ -110,9 +115,10 @@ FINAL_CHECKS_LAYOUT = floorplan-check floorplan-check-bad \
                       fourstate fourstate-bad \
                       utilization utilization-bad \
                       topmetal2-check topmetal2-check-bad
+FINAL_CHECKS_ANTENNA = antenna-strict antenna-strict-bad
 FINAL_CHECKS_TIMING_GROUPS = clock-report gray-skew reset-crossing
 FINAL_CHECKS_TIMING = $(foreach check,$(FINAL_CHECKS_TIMING_GROUPS),$(check) $(check)-bad)
-FINAL_CHECKS        = $(FINAL_CHECKS_LAYOUT) $(FINAL_CHECKS_TIMING)
+FINAL_CHECKS        = $(FINAL_CHECKS_LAYOUT) $(FINAL_CHECKS_ANTENNA) $(FINAL_CHECKS_TIMING)
 FINAL_SUMMARY      ?= summary
 
 # Every check runs, each into its own log, and any miss fails the target

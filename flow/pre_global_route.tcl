@@ -17,6 +17,14 @@ foreach net [[ord::get_db_block] getNets] {
 puts "pre_global_route: non-default rule taken off $cleared tree nets"
 
 # ----------------------------------------------------------------------
+# Antenna diodes at the SRAMs
+# ----------------------------------------------------------------------
+
+# Before the first global route, so that the router and the repairs see
+# them (flow/macro_diodes.tcl).
+source [file join [file dirname [file normalize [info script]]] macro_diodes.tcl]
+
+# ----------------------------------------------------------------------
 # Layer parasitics
 # ----------------------------------------------------------------------
 

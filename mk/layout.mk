@@ -1,5 +1,5 @@
 # ======================================================================
-# layout.mk  TopMetal2 and utilization checks
+# layout.mk  TopMetal2, utilization and strict antenna checks
 # ======================================================================
 
 LAYOUT_MK      := $(abspath $(lastword $(MAKEFILE_LIST)))
@@ -14,7 +14,7 @@ LAYOUT_LIBERTY  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08
 LAYOUT_UTILIZATION = openroad -no_init -threads 2 -exit -python $(LAYOUT_ROOT)/scripts/utilization.py \
                      --liberty $(LAYOUT_LIBERTY)
 
-.PHONY: topmetal2-check topmetal2-check-bad utilization utilization-bad
+.PHONY: topmetal2-check topmetal2-check-bad utilization utilization-bad antenna-strict antenna-strict-bad
 
 # ----------------------------------------------------------------------
 # TopMetal2
@@ -48,3 +48,52 @@ utilization-bad:
 	$(LAYOUT_UTILIZATION) --def $(LAYOUT_ROOT)/tests/cases/utilization_bad/rse_bad.def \
 	    > $(LAYOUT_BUILD)/utilization_bad.log 2>&1; test $$? -eq 1
 	grep -q "^MISS  standard cells / placeable rows 75.2%, over 60%$$" $(LAYOUT_BUILD)/utilization_bad.log
+
+# ----------------------------------------------------------------------
+# Strict antenna check
+# ----------------------------------------------------------------------
+
+# The kit's antenna deck counts a net as protected when any diffusion lies
+# on it, whichever metal joins it, and check_antennas sees an SRAM only
+# through its LEF. The strict copy, written at run time into the build
+# folder, counts a diode or a driver's drain only from the metal that
+# joins it to the gate, and reads the whole GDS, the SRAMs' own metal and
+# gates included. scripts/antenna_strict.py judges its report. The deck
+# takes over half an hour on the final GDS.
+ANTENNA_DECKS  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_BUILD  = $(LAYOUT_BUILD)/antenna
+ANTENNA_ODB   ?= $(patsubst %.gds,%.odb,$(LAYOUT_GDS))
+ANTENNA_CHECK  = openroad -no_init -threads 1 -exit -python $(LAYOUT_ROOT)/scripts/antenna_strict.py
+
+# The three edits must each apply once: a deck that has changed stops here
+$(ANTENNA_BUILD)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	mkdir -p $(ANTENNA_BUILD)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" -eq 4
+	mv $@.new $@
+
+antenna-strict: $(ANTENNA_BUILD)/strict.drc
+	rm -f $(ANTENNA_BUILD)/rse.lyrdb $(ANTENNA_BUILD)/deck.log
+	klayout -b -r $< -rd input=$(LAYOUT_GDS) -rd topcell=rse -rd report=$(ANTENNA_BUILD)/rse.lyrdb \
+	    > $(ANTENNA_BUILD)/deck.log 2>&1
+	set -o pipefail; $(ANTENNA_CHECK) --lyrdb $(ANTENNA_BUILD)/rse.lyrdb --log $(ANTENNA_BUILD)/deck.log \
+	    --odb $(ANTENNA_ODB) 2>&1 | tee $(LAYOUT_BUILD)/antenna_strict.txt
+
+# Three copies of one gate under a Metal4 plate: with no diffusion, with a
+# diode on Metal1 and with one joined only over Metal5. The first and last
+# must fail, the second pass.
+antenna-strict-bad: $(ANTENNA_BUILD)/strict.drc
+	mkdir -p $(ANTENNA_BUILD)/bad
+	rm -f $(ANTENNA_BUILD)/bad/*
+	$(LAYOUT_PYTHON) $(LAYOUT_ROOT)/tests/cases/antenna_bad/make_gds.py $(ANTENNA_BUILD)/bad/rse_bad.gds
+	klayout -b -r $< -rd input=$(ANTENNA_BUILD)/bad/rse_bad.gds -rd topcell=rse \
+	    -rd report=$(ANTENNA_BUILD)/bad/rse_bad.lyrdb > $(ANTENNA_BUILD)/bad/deck.log 2>&1
+	$(ANTENNA_CHECK) --lyrdb $(ANTENNA_BUILD)/bad/rse_bad.lyrdb --log $(ANTENNA_BUILD)/bad/deck.log \
+	    > $(ANTENNA_BUILD)/bad/check.log 2>&1; test $$? -eq 1
+	cat $(ANTENNA_BUILD)/bad/check.log
+	grep -q "^MISS   ratio  563.3 on Metal4 (largest  563.3), gate at 1.00,0.50 um in net_A" $(ANTENNA_BUILD)/bad/check.log
+	grep -q "^MISS   ratio  563.3 on Metal4 (largest  563.3), gate at 81.00,0.50 um in net_C" $(ANTENNA_BUILD)/bad/check.log
+	! grep -q "in net_B" $(ANTENNA_BUILD)/bad/check.log
+	grep -q "^strict antenna: 2 gates at or over the metal ratio 200, 0 of them at most 220 (stand), 2 misses$$" \
+	    $(ANTENNA_BUILD)/bad/check.log
