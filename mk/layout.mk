@@ -14,7 +14,7 @@ LAYOUT_LIBERTY  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08
 LAYOUT_UTILIZATION = openroad -no_init -threads 2 -exit -python $(LAYOUT_ROOT)/scripts/utilization.py \
                      --liberty $(LAYOUT_LIBERTY)
 
-.PHONY: topmetal2-check topmetal2-check-bad utilization utilization-bad antenna-strict antenna-strict-bad
+.PHONY: topmetal2-check topmetal2-check-bad utilization utilization-bad antenna-strict antenna-strict-bad antenna-strict-stripped
 
 # ----------------------------------------------------------------------
 # TopMetal2
@@ -97,3 +97,16 @@ antenna-strict-bad: $(ANTENNA_BUILD)/strict.drc
 	! grep -q "in net_B" $(ANTENNA_BUILD)/bad/check.log
 	grep -q "^strict antenna: 2 gates at or over the metal ratio 200, 0 of them at most 220 (stand), 2 misses$$" \
 	    $(ANTENNA_BUILD)/bad/check.log
+
+# The final GDS with the SRAM diodes of flow/macro_diodes.tcl taken out,
+# judged by the same check, which must fail on the SRAMs' inputs. Outside
+# make signoff: the deck takes as long as on the final GDS.
+antenna-strict-stripped:
+	mkdir -p $(ANTENNA_BUILD)/stripped
+	openroad -no_init -threads 1 -exit -python $(LAYOUT_ROOT)/scripts/macro_diode_boxes.py $(ANTENNA_ODB) \
+	    $(ANTENNA_BUILD)/stripped/diodes.txt
+	klayout -b -r $(LAYOUT_ROOT)/scripts/strip_diodes.py -rd gds=$(LAYOUT_GDS) \
+	    -rd boxes=$(ANTENNA_BUILD)/stripped/diodes.txt -rd out=$(ANTENNA_BUILD)/stripped/rse_stripped.gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) antenna-strict LAYOUT_BUILD=$(ANTENNA_BUILD)/stripped \
+	    LAYOUT_GDS=$(ANTENNA_BUILD)/stripped/rse_stripped.gds ANTENNA_ODB=$(ANTENNA_ODB); test $$? -ne 0
+	grep -q "^MISS .*bank.macro (RM_IHPSG13_1P" $(ANTENNA_BUILD)/stripped/antenna_strict.txt
