@@ -63,6 +63,10 @@ tests and runs named in the last column are listed below.
                         run full5, record ``runs/full6.rst`` buffer removal there, SRAM hold margin
    run full6            ``make signoff`` in a clean clone,   every stage with the ECO stage inside, sign-off, own checks, views
                         record ``runs/full6.rst``
+   strict antenna check ``make antenna-strict``, in          the antenna rule on the final GDS, SRAMs' own metal and gates
+                        ``make signoff``                     included, a diffusion counted from the metal that joins it
+   run full8            ``make signoff`` in a clean clone,   every stage with the SRAM diodes, sign-off, own checks, views
+                        record ``runs/full8.rst``
    ==================== ==================================== ===================================================================
 
 2 Findings on the architecture plan
@@ -479,4 +483,31 @@ section 13, and in the run records of release 1.1.
    |      | netlist each bit carries the last        |          | with ``scan_en``.                        | RTL, as in release 1.0.        |
    |      | register of its chain, and some chains   |          |                                          |                                |
    |      | end on registers without reset.          |          |                                          |                                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+
+9 Findings on run full7
+=======================
+
+The final GDS of the design after run full7 (a clean build of commit
+09ee3de) was read with a strict copy of the kit's antenna deck, which
+counts a diffusion only from the metal that joins it and reads the SRAMs'
+own metal and gates. It gave the fault below, which sign-off's antenna
+group does not show.
+
+.. table:: Findings on run full7
+
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+   | Ref  | Failing case                             | Severity | Fix                                      | Covered by                     |
+   +======+==========================================+==========+==========================================+================================+
+   | R30  | Five SRAM address nets broke the antenna | serious  | Before global routing, a diode is placed | ``make antenna-strict``, in    |
+   |      | rule: ``A_ADDR[5]`` of banks 2, 0 and 5  |          | beside each SRAM input on a net that a   | ``make final-signoff``: on the |
+   |      | (250 and 238 on Metal4, 221 on Metal3),  |          | logic cell drives and beside each logic  | final GDS of run full8 no gate |
+   |      | ``A_ADDR[4]`` of bank 0 (233 on Metal4)  |          | input that an SRAM output drives         | over 220 and no SRAM gate over |
+   |      | and ``A_ADDR[0]`` of bank 4 (231 on      |          | (specification, section 12.5). The       | 200 (``runs/full8.rst``,       |
+   |      | Metal3), against 200. check_antennas     |          | strict antenna check reads the final     | section 5). ``make             |
+   |      | sees an SRAM only through its LEF, an    |          | GDS in ``make signoff``, and fails on a  | antenna-strict-stripped``      |
+   |      | SRAM input's own wire takes up to 41% of |          | gate over 220.                           | fails there at 15 SRAM inputs. |
+   |      | the limit, and the kit's deck counts a   |          |                                          | ``make antenna-strict-bad``,   |
+   |      | driver that only a higher metal joins.   |          |                                          | in CI.                         |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------------+

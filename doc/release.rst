@@ -83,7 +83,7 @@ beside the sign-off run. The views are built files and are not committed.
    lane skew / insertion, slow                  0.5 / 1.5 ns            0.175 / 1.138 ns
    cfg_clk against core_clk                     within 0.3 ns           +0.063 ns
    static IR drop a rail                        2.5%                    0.186% VSS, 0.126% VDD
-   DRC, LVS, antenna                            clean                   clean
+   DRC, LVS, antenna (check_antennas)           clean                   clean
    nothing on TopMetal2                         no shape                none
    outline                                      at most 5,565,000 um2   5,509,847 um2
    mutants, all / control                       85% / 70%               28 of 30 / 19 of 20
@@ -113,6 +113,11 @@ targets gives every target with its run.
 - The closed-up lane strip of the plan's change did not route; the spread
   strip is built (design review, sections 4 and 5).
 - No sign-off item is open: ``signoff/pending`` is empty.
+- Release 1.0 has no antenna diodes at its SRAMs, and its GDS has not
+  been read by the strict antenna check (specification, section 12.5).
+  check_antennas, which passed it, sees an SRAM only through its LEF; the
+  same flow without those diodes leaves SRAM address nets over the rule
+  (design review, R30), so release 1.0's SRAM nets may break it.
 - With the forward writer at its peak and the next radio frame right
   behind, the return latency of release 1.0 reaches 13 cycles, over the
   limit of 12, and the paths from the reset synchronizers through the
