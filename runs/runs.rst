@@ -54,6 +54,10 @@ design area including macros, and cells are placed instances without fill.
    full7  9f8762a, clean clone        global rt  -0.251   n/a       +0.150   0        n/a   3.337       n/a
    full7  flow layout, ECO input      finish     +0.338   0         +0.032   0        n/a   3.341       n/a
    full7  6816f1f checks, ECO output  sign-off   +0.338   0         +0.032   0        0     3.341       122,928
+   full8  09ee3de, clean clone        placement  -1.47    -120.2    n/a      n/a      n/a   3.101       n/a
+   full8  e78da2d, SRAM diodes        global rt  -0.260   n/a       +0.150   0        n/a   3.345       n/a
+   full8  flow layout, ECO input      finish     +0.343   0         +0.101   0        n/a   3.349       n/a
+   full8  e78da2d checks, ECO output  sign-off   +0.343   0         +0.118   0        0     3.349       124,162
    ====== =========================== ========== ======== ========= ======== ======== ===== =========== =========
 
 Sign-off rows give the worst setup and hold slack of any mode at any
@@ -85,6 +89,11 @@ The full7 rows are run full7 (record ``full7.rst``): the flow's STA on
 the legal placement with ideal clocks, its figures at the end of global
 routing, the ECO stage's STA of the flow's final layout on its extraction
 (the ECO stage's input) and the sign-off run of the ECO stage's output.
+
+The full8 rows are run full8 (record ``full8.rst``), the same four
+figures: the tree was built at commit 09ee3de, and global routing, with
+the SRAM antenna diodes placed at its start, and every later stage at
+commit e78da2d.
 
 Row rb10 is the rebuild of release 1.0 on the machine of run full6
 (record ``rb10.rst``): its databases equal full6's byte for byte through
