@@ -506,8 +506,8 @@ group does not show.
    |      | ``A_ADDR[4]`` of bank 0 (233 on Metal4)  |          | input that an SRAM output drives         | over 220 and no SRAM gate over |
    |      | and ``A_ADDR[0]`` of bank 4 (231 on      |          | (specification, section 12.5). The       | 200 (``runs/full8.rst``,       |
    |      | Metal3), against 200. check_antennas     |          | strict antenna check reads the final     | section 5). ``make             |
-   |      | sees an SRAM only through its LEF, an    |          | GDS in ``make signoff``, and fails on a  | antenna-strict-stripped``      |
-   |      | SRAM input's own wire takes up to 41% of |          | gate over 220.                           | fails there at 15 SRAM inputs. |
-   |      | the limit, and the kit's deck counts a   |          |                                          | ``make antenna-strict-bad``,   |
-   |      | driver that only a higher metal joins.   |          |                                          | in CI.                         |
+   |      | sees an SRAM only through its LEF, not   |          | GDS in ``make signoff``, and fails on a  | antenna-strict-stripped``      |
+   |      | the metal inside it behind an input pin, |          | gate over 220.                           | fails there at 15 SRAM inputs. |
+   |      | and the kit's deck counts a driver that  |          |                                          | ``make antenna-strict-bad``,   |
+   |      | only a higher metal joins.               |          |                                          | in CI.                         |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------------+

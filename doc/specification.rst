@@ -867,8 +867,8 @@ LEF, the SRAMs' own metal and gates included: the cumulative metal area
 connected to a gate stays under 200 times the gate's area on every metal,
 and a diffusion (a diode or a driver's drain) protects only the layers
 through which it is joined to the gate. The router protects the logic
-nets after detailed routing. It sees an SRAM only through its LEF, and an
-SRAM input's own wire takes up to about 41% of the limit, so the SRAM nets
+nets after detailed routing. It sees an SRAM only through its LEF and does
+not count the metal inside the SRAM behind an input pin, so the SRAM nets
 are protected when the global route step starts, as follows:
 
 - a diode (``sg13g2_antennanp``) is placed beside each SRAM input pin on a
@@ -899,8 +899,9 @@ the metal that joins it. A gate whose cumulative ratio stays at or under
 listed with its figure; any gate over 220 and any other antenna item
 fails the check. On the final GDS of run full8 no gate is over 220 and
 three logic gates stand from 200 to 220 (201.2 at most), none of them at
-an SRAM. The same GDS with the SRAM diodes taken out (``make
-antenna-strict-stripped``) fails at 15 SRAM inputs, up to 330.7.
+an SRAM. The run's GDS before the ECO stage, with the SRAM diodes taken
+out (``make antenna-strict-stripped``), fails at 15 SRAM inputs, up to
+330.7.
 
 13 Release 1.1 counter saturation ECO
 =====================================

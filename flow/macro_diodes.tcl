@@ -6,10 +6,10 @@
 # area, 200 without a diode) holds in the GDS only where every gate of a
 # net is protected. check_antennas sees a macro only through its LEF, not
 # the metal and gates inside it, so nets across an SRAM's edge can break
-# the rule in the GDS while it finds nothing: an SRAM input's own wire
-# takes up to about 41% of the limit, and the router's wire to it may
-# reach its pin only from a higher metal than the one that joins its
-# driver. Before global routing, a protection diode (sg13g2_antennanp) is
+# the rule in the GDS while it finds nothing: the metal inside an SRAM
+# behind an input pin counts toward the ratio, and the router's wire to
+# it may reach its pin only from a higher metal than the one that joins
+# its driver. Before global routing, a protection diode (sg13g2_antennanp) is
 # therefore put beside
 #   - each SRAM input pin on a net that a logic cell drives, and
 #   - each input pin of a logic cell that an SRAM output drives,

@@ -189,7 +189,8 @@ three gates stand between 200 and 220, none at an SRAM:
    strict antenna: PASS
 
 With the 1,184 SRAM diodes taken out (``make antenna-strict-stripped``
-on the flow's GDS, which took 57 min), 15 SRAM inputs of banks 0, 4, 5, 6
+with the flow's GDS and database given in place of the final ones, which
+took 57 min), 15 SRAM inputs of banks 0, 4, 5, 6
 and 7 fail, the worst at 330.7 on Metal3 (bank 5) and 312.1 on Metal4
 (bank 6); 8 more gates stand between 200 and 220. The copy keeps the
 run's routes, so it shows what the diodes protect, not what a run

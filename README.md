@@ -12,20 +12,21 @@ the radio and 64-bit to the backbone transmitter. It is one flat block,
 level `rse`, in IHP SG13G2 at 120 MHz, with AXI4-Lite registers and
 counters on a 60 MHz synchronous clock.
 
-![Routed layout of run full7](runs/images/full7_final.png)
+![Routed layout of run full8](runs/images/full8_final.png)
 
-The design is **signed off**: run full7, `make signoff` in a clean clone
+The design is **signed off**: run full8, `make signoff` in a clean clone
 beside the project with build/ empty, 12 threads from synthesis through
 the ECO stage, gave **SIGNOFF PASS** at level `rse` in both modes (`func`,
 `shift`) at the slow, typical and fast corners: 29 groups passed, `lock`
-among them, and 5 had nothing to judge (record `runs/full7.rst`, sign-off
-lines `runs/full7_signoff.txt`). The run started at commit 9f8762a and
-its clone was moved to commit 6816f1f during detailed routing; no file
-that synthesis, the flow or the ECO stage reads differs between the two
-(the Makefile changed in its final-signoff and final-checks targets only). Worst
-setup slack is +0.338 ns and worst hold slack +0.032 ns, no pin is over
-a slew, capacitance or fanout limit, and every own check and the views
-pass.
+among them, and 5 had nothing to judge (record `runs/full8.rst`, sign-off
+lines `runs/full8_signoff.txt`). The run built the tree at commit 09ee3de
+and its clone was moved to commit e78da2d before global routing, which
+adds the antenna diodes at the SRAMs; nothing that synthesis, placement
+or the tree reads differs between the two. Worst setup slack is
++0.343 ns and worst hold slack +0.118 ns, no pin is over a slew,
+capacitance or fanout limit, the strict antenna check passes on the final
+GDS with the SRAMs' own metal and gates read, and every own check and the
+views pass.
 
 The design differs from release 1.0 (run full6, commit 5b2c725,
 `doc/release.rst`) in the crossbar's bank priority: a backbone reader
@@ -53,42 +54,43 @@ been run on copies of release1's database only (trials v11a to v11p,
 ## Targets and measured results
 
 The table sets each target of the specification against the latest
-measurement. Layout figures come from run full7: `make signoff` from
-synthesis to GDS in a clean clone (started at commit 9f8762a, moved to
-commit 6816f1f before the ECO stage; no file that the flow reads differs),
-with the ECO stage, the sign-off run, the own checks and the views of
-6816f1f (`runs/full7.rst`). Bench, coverage and mutant figures come from
-that sign-off run.
+measurement. Layout figures come from run full8: `make signoff` from
+synthesis to GDS in a clean clone (the tree built at commit 09ee3de,
+global routing and every later stage at commit e78da2d, which adds the
+SRAM antenna diodes), with the ECO stage, the sign-off run, the own
+checks and the views of e78da2d (`runs/full8.rst`). Bench, coverage and
+mutant figures come from that sign-off run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Forward ingress, 32-byte packets at full rate | 100% | 100% | bench workload, full7 | met |
-| Return ingress, 32-byte packets at full rate | 100% | 100% | bench workload, full7 | met |
-| Return latency, one-cell packet, queue and backbone output idle | at most 12 cycles | 12 cycles: 10 or 11 in the 64 idle trials, 10 to 12 in the 1,400 loaded trials (forward writer at its peak, next radio frame right behind) | bench latency, full7 | met |
-| Every packet out of full-rate bursts from an empty pool | all | all | bench burst, full7 | met |
-| Drops counted against packets missing, 7-byte forward packets at full rate | every drop counted once | drops equal the missing packets plus the second headers that the model drops, at every checkpoint | bench fwd7, full7 | met |
-| Lane offsets +/-200 ppm, skew up to 8 words, 50,000 cycles | no overflow or underflow | none in four settings (two mixes, every lane +200 ppm, every lane -200 ppm), 54,177 to 54,197 cycles each, worst lead 9 words, no realignment | `make lanes-long`, full7 | met |
-| Mutants caught, all modules / control | 85% / 70% | 27 of 30 / 19 of 20 | signoff mutants, full7 | met; 3 survivors proved unreachable by SBY, the fourth caught by the crossbar unit bench |
-| Line and branch coverage, all runs | 90% | 99.68% / 98.28%, no exclusions | signoff coverage, full7 | met |
-| Setup and hold, every mode and corner | 0 ns or better | setup +0.338 ns (func, slow), hold +0.032 ns (both modes, fast); shift setup +4.758 ns | signoff slack, full7 | met |
-| Electrical rules (slew 1 ns, fanout 8, pin loads) | none over | none over; worst slew 0.374 ns at an SRAM address pin (its limit 0.595 ns), worst fanout 8, worst SRAM output load 13.1 fF | signoff electrical, full7 | met |
-| Clock slew at registers | 150 ps | 67.4 ps, typical | signoff clocks, full7 | met |
-| Core skew and insertion | 0.6 / 2.7 ns | 0.456 / 2.421 ns at slow | `make clock-report`, full7 | met |
-| SRAM clock ahead of its registers | 0.2 to 0.6 ns | 0.300 to 0.467 ns at slow, every bank and the link SRAM | `make clock-report`, full7 | met |
-| Lane skew and insertion | 0.5 / 1.5 ns | worst 0.191 / 1.195 ns at slow | `make clock-report`, full7 | met |
-| cfg_clk insertion against core_clk | within 0.3 ns | -0.105 ns at slow | `make clock-report`, full7 | met |
-| Gray pointer skew at the first synchronizer, crossing path | under 2.0 ns, one period | worst 0.456 ns, longest path 0.872 ns, slow | `make gray-skew`, full7 | met |
-| Static IR drop per rail | 2.5% | 0.123% (VSS), 0.155% (VDD) | signoff ir, full7 | met |
-| DRC, LVS | clean | clean | signoff drc, lvs, full7 | met |
-| Nothing on TopMetal2 | no shape | none; TM2.bR met by construction | `make topmetal2-check`, full7 | met |
-| Control outputs known after reset | no X | 11 control and 7 qualified outputs known | `make fourstate`, full7 | met |
-| Outline | at most 5,565,000 um2 | 5,522,947 um2 (4047.4 x 1364.6 um die) | signoff goals, full7 | met |
-| Placed cells | about 32,000 in the statement of work; after trial synthesis at `NUM_CTX` 4, the smallest value the specification accepts, about 84,000 logic cells (specification, section 12) | 122,928 placed cells, 85,314 logic cells (ties and buffers aside); by unit (run full4): extractors 32,347, crossbar 15,463, buffer manager 13,479, segmenters 13,657, registers 6,561, lane buffers 9,004, SRAM wrappers 3,449, parsers 2,789, deskew 707, AXI4-Lite 345 (`runs/unit_cells.txt`, hierarchical mapping) | full7, `make unit-cells` (run full4) | as corrected |
-| Utilization | 53% starting, rows at most 60% | rows 45.8% full (legal placement) | `make utilization`, full7 | met |
-| SRAM read data nets | within 80 um, one load | all within 80 um (worst 32.0 um), one load | `make floorplan-check`, full7 | met |
-| Lane rx_clk side inside its fence | every cell | every cell (0 outside in each lane) | `make floorplan-check`, full7 | met |
-| Scan chains | twelve, one clock each | 12 stitched, 1,742 or 1,743 flip-flops on each core_clk chain, 84 on cfg_clk, 620 on each lane; each ends in a buffer at its pin; the shift flush passes on the final database | `make scan-shift`, full7 | met |
-| Power, func workload | (figure for the chip) | 173.8 mW at typical | signoff power, full7 | reported |
+| Forward ingress, 32-byte packets at full rate | 100% | 100% | bench workload, full8 | met |
+| Return ingress, 32-byte packets at full rate | 100% | 100% | bench workload, full8 | met |
+| Return latency, one-cell packet, queue and backbone output idle | at most 12 cycles | 12 cycles: 10 or 11 in the 64 idle trials, 10 to 12 in the 1,400 loaded trials (forward writer at its peak, next radio frame right behind) | bench latency, full8 | met |
+| Every packet out of full-rate bursts from an empty pool | all | all | bench burst, full8 | met |
+| Drops counted against packets missing, 7-byte forward packets at full rate | every drop counted once | drops equal the missing packets plus the second headers that the model drops, at every checkpoint | bench fwd7, full8 | met |
+| Lane offsets +/-200 ppm, skew up to 8 words, 50,000 cycles | no overflow or underflow | none in four settings (two mixes, every lane +200 ppm, every lane -200 ppm), 54,177 to 54,197 cycles each, worst lead 9 words, no realignment | `make lanes-long`, full8 | met |
+| Mutants caught, all modules / control | 85% / 70% | 27 of 30 / 19 of 20 | signoff mutants, full8 | met; 3 survivors proved unreachable by SBY, the fourth caught by the crossbar unit bench |
+| Line and branch coverage, all runs | 90% | 99.68% / 98.28%, no exclusions | signoff coverage, full8 | met |
+| Setup and hold, every mode and corner | 0 ns or better | setup +0.343 ns (func, slow), hold +0.118 ns (both modes, fast); shift setup +4.634 ns | signoff slack, full8 | met |
+| Electrical rules (slew 1 ns, fanout 8, pin loads) | none over | none over; worst slew 0.963 ns at slow, at a buffer input 300 um from its driver (`place58838/A`), worst fanout 8, worst SRAM output load 20.1 fF with its diode | signoff electrical, full8 | met |
+| Clock slew at registers | 150 ps | 77.3 ps, typical | signoff clocks, full8 | met |
+| Core skew and insertion | 0.6 / 2.7 ns | 0.363 / 2.268 ns at slow | `make clock-report`, full8 | met |
+| SRAM clock ahead of its registers | 0.2 to 0.6 ns | 0.300 to 0.464 ns at slow, every bank and the link SRAM | `make clock-report`, full8 | met |
+| Lane skew and insertion | 0.5 / 1.5 ns | worst 0.185 / 1.184 ns at slow | `make clock-report`, full8 | met |
+| cfg_clk insertion against core_clk | within 0.3 ns | -0.144 ns at slow | `make clock-report`, full8 | met |
+| Gray pointer skew at the first synchronizer, crossing path | under 2.0 ns, one period | worst 0.503 ns, longest path 0.893 ns, slow | `make gray-skew`, full8 | met |
+| Static IR drop per rail | 2.5% | 0.124% (VSS), 0.155% (VDD) | signoff ir, full8 | met |
+| DRC, LVS | clean | clean | signoff drc, lvs, full8 | met |
+| Antenna rule, every net of the final GDS, the SRAMs' own metal and gates included | cumulative metal over gate area under 200 (technology LEF) | no gate over 220 and none at an SRAM over 200; 3 logic gates stand from 200.2 to 201.2; check_antennas: 0 nets | `make antenna-strict`, signoff antenna, full8 | met, with 3 gates standing up to 201.2 |
+| Nothing on TopMetal2 | no shape | none; TM2.bR met by construction | `make topmetal2-check`, full8 | met |
+| Control outputs known after reset | no X | 11 control and 7 qualified outputs known | `make fourstate`, full8 | met |
+| Outline | at most 5,565,000 um2 | 5,522,947 um2 (4047.4 x 1364.6 um die) | signoff goals, full8 | met |
+| Placed cells | about 32,000 in the statement of work; after trial synthesis at `NUM_CTX` 4, the smallest value the specification accepts, about 84,000 logic cells (specification, section 12) | 124,162 placed cells (1,184 SRAM antenna diodes among them), 85,314 logic cells (ties and buffers aside); by unit (run full4): extractors 32,347, crossbar 15,463, buffer manager 13,479, segmenters 13,657, registers 6,561, lane buffers 9,004, SRAM wrappers 3,449, parsers 2,789, deskew 707, AXI4-Lite 345 (`runs/unit_cells.txt`, hierarchical mapping) | full8, `make unit-cells` (run full4) | as corrected |
+| Utilization | 53% starting, rows at most 60% | rows 45.8% full (legal placement) | `make utilization`, full8 | met |
+| SRAM read data nets | within 80 um, one load | all within 80 um (worst 32.0 um), one load (legal placement; its antenna diode is added before global routing) | `make floorplan-check`, full8 | met |
+| Lane rx_clk side inside its fence | every cell | every cell (0 outside in each lane) | `make floorplan-check`, full8 | met |
+| Scan chains | twelve, one clock each | 12 stitched, 1,742 or 1,743 flip-flops on each core_clk chain, 84 on cfg_clk, 620 on each lane; each ends in a buffer at its pin; the shift flush passes on the final database | `make scan-shift`, full8 | met |
+| Power, func workload | (figure for the chip) | 173.9 mW at typical | signoff power, full8 | reported |
 
 The level is `rse`, one flat block, so its sign-off timing is flat
 timing: every path is timed on the whole routed layout, macros by their
@@ -100,7 +102,7 @@ extraction, one STA session a corner, and print the file that they read.
 CI runs `bash .ci/run`, which checks every tool that CI uses and calls
 `make ci`. That runs `signoff run signoff/rse.toml --only
 lock,design,bench,coverage,mutants`, the four-state check, the
-utilization and TopMetal2 failing inputs, the mutant proofs (`make
+utilization, TopMetal2 and strict antenna failing inputs, the mutant proofs (`make
 formal formal-bad`), the ECO stage's failing inputs and the crossbar unit
 bench with its three bad crossbars (`make unit-crossbar
 unit-crossbar-bad`) in the background, and release 1.1's checks beside
@@ -121,14 +123,15 @@ typical and fast corners), which renews the design's rows of
 the legal placement, the scan shift simulation, the clock skew and
 insertion report, the Gray pointer skew report, the 50,000-cycle lane run
 in four lane settings, the four-state reset check, utilization, the
-TopMetal2 check and the reset crossing check, each with its failing input
-and a log in `build/final_checks/`. The hand-off views (`make views
+TopMetal2 check, the strict antenna check and the reset crossing check,
+each with its failing input and a log in `build/final_checks/`. The
+hand-off views (`make views
 views-check-bad`, below) are built beside the sign-off run. Every
 OpenROAD stage runs at the 12 threads that `flow/config.mk` sets. Run
-full7 took 4 h 04 min to the GDS on a machine shared with other work
-(run full6 took 1 h 55 min alone), 49 min for the ECO stage and 69 min
-for `make final-signoff` (43 min of it the sign-off run); `make signoff`
-returned 0 after 6 h 01 min.
+full8 took 3 h 23 min to the GDS, 77 min for the ECO stage and 54 min
+for `make final-signoff` (the sign-off run 33 min of it, the strict
+antenna check 53 min beside it), 5 h 34 min in all, on a machine that
+also ran other work for part of that time.
 
 The reset crossing check (`make reset-crossing`) times, in an OpenROAD
 session for each mode and corner on sign-off's extraction, the paths from
@@ -139,6 +142,22 @@ finds the registers by structure and fails on a negative slack, on a
 group that shows no path, or on a line that it cannot read. Its failing
 inputs are the same session with the arcs left disabled, 9 ns of
 uncertainty between the two clocks, and an unreadable result line.
+
+The strict antenna check (`make antenna-strict`) runs a copy of the
+kit's antenna deck, written into the build folder with three edits, on
+the final GDS: no net counts as protected as a whole, and a diffusion (a
+diode or a driver's drain) protects only the layers through which it is
+joined to the gate. It reads the SRAMs' own metal and gates, which
+sign-off's antenna group (check_antennas on the database) sees only
+through their LEF. A gate over a cumulative ratio of 220, or any other
+antenna item, fails it; a gate from 200 to 220 is listed with its figure.
+Its failing input is three gates under a Metal4 plate, with no diode,
+with one joined on Metal1 and with one joined only over Metal5; the first
+and the last must fail. The diodes that the flow puts at the SRAMs before
+global routing are described in the specification, section 12.5. `make
+antenna-strict-stripped`, outside `make signoff` since it takes as long,
+runs the same check on a copy of the final GDS with those diodes taken
+out and requires it to fail at an SRAM input.
 
 Release 1.1 (`make v11-release`, outside `make signoff`) builds the
 saturation ECO on the final layout that `make signoff` has built: the
@@ -201,7 +220,7 @@ typical extraction (x1.12 slow, x0.88 fast).
 | Verilator 5 | RTL simulation of the testbench and the unit benches, scan shift simulation |
 | Icarus Verilog 13 | four-state reset check (`make fourstate`) |
 | SymbiYosys with Yosys's ABC (`pdr`) | proofs that three mutants differ only in unreachable states (`make formal`) |
-| KLayout | layout pictures, TopMetal2 check |
+| KLayout | layout pictures, TopMetal2 check, strict antenna check (a copy of the kit's antenna deck, edited at run time in the build folder) |
 | Python 3 | reference model, vector generator, floorplan generator, checks |
 | rumur (Debian package) | Murphi models, `make model` only |
 
@@ -217,7 +236,7 @@ installed ($PDK_ROOT, $FLOW_HOME); none of their files is copied here.
 | `model/` | Python reference model and vector generator, Murphi models |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/`, `mk/` | flow settings, floorplan, grid and placement scripts |
-| `scripts/` | project checks (floorplan, lane measurement, scan shift, clock report, Gray skew, utilization, TopMetal2) |
+| `scripts/` | project checks (floorplan, lane measurement, scan shift, clock report, Gray skew, utilization, TopMetal2, strict antenna) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, unit interfaces, integration notes, design review, models |
 | `runs/` | run table, run records, pictures |
@@ -226,11 +245,25 @@ installed ($PDK_ROOT, $FLOW_HOME); none of their files is copied here.
 
 Closed:
 
-- Sign-off of the design: run full7 gave SIGNOFF PASS at `rse` in both
-  modes at every corner, with `lock` judged (`runs/full7_signoff.txt`),
-  and its figures are recorded in `runs/signoff.csv`. `signoff/pending`
-  is empty. Every own check and the views pass on its final layout
-  (`runs/full7_final_checks.txt`).
+- Sign-off of the design: run full8 gave SIGNOFF PASS at `rse` in both
+  modes at every corner, with `lock` judged (`runs/full8_signoff.txt`),
+  and its figures are recorded in `runs/signoff.csv` (by a second
+  `--record` run on the same build; `runs/full8.rst`, section 4).
+  `signoff/pending` is empty. Every own check and the views pass on its
+  final layout (`runs/full8_final_checks.txt`).
+- Antenna protection of the SRAM nets. check_antennas, in sign-off's
+  antenna group and in the router, sees an SRAM only through its LEF, so
+  it does not count the metal inside the SRAM behind an input pin. The
+  flow puts a diode beside each SRAM input that a
+  logic cell drives and beside each load of SRAM read data before global
+  routing (specification, section 12.5). The strict antenna check reads
+  the final GDS with the SRAMs' own metal and gates and counts a diode or
+  a driver only from the metal that joins it; on run full8 it passes with
+  no gate at an SRAM over 200 and three logic gates standing at 200.2 to
+  201.2. The run's GDS before the ECO stage, with the SRAM diodes taken
+  out, fails it at 15 SRAM inputs, up to 330.7 (`make
+  antenna-strict-stripped`), and its failing input runs in CI (design
+  review, R30).
 - Return latency under load. A backbone read of a packet's word 0 could
   lose its bank to the forward writer on its first try and to the return
   writer on its second, which gave 13 cycles with the packet's queue and
@@ -248,8 +281,8 @@ Closed:
 - Reset-launched crossings. The registers that cross between core_clk
   and cfg_clk and are cleared or set by a synchronized reset are timed
   through their clear and set pins by the reset crossing check, in both
-  modes at every corner; on run full7 the worst setup slack is
-  +1.027 ns and the worst hold slack +0.350 ns (specification, section
+  modes at every corner; on run full8 the worst setup slack is
+  +1.095 ns and the worst hold slack +0.438 ns (specification, section
   2.2). In `shift` the resets are held, so those paths do not exist.
 - The 50,000-cycle lane run passes in four settings: the two mixes, every
   lane at +200 ppm (the transmitter faster than core_clk, so only SKIP and
@@ -265,7 +298,7 @@ Closed:
   already valid at a core reset) are stated where each rule is given.
 - The full RTL at the plan's sizes, with `NUM_CTX` = 4, passing every run
   of its self-checking testbench, the mutant bars and coverage (in CI and
-  in run full7's sign-off). Since the freeze (commit 5dfe30d) the RTL
+  in run full8's sign-off). Since the freeze (commit 5dfe30d) the RTL
   has changed in the crossbar's bank priority and in one comment of the
   extractor (commit 9f8762a).
 - Mutants: 27 of 30 caught (90%) and 19 of 20 control mutants (95%). Of
@@ -282,13 +315,9 @@ Closed:
 - Release 1.0 (run full6, commit 5b2c725) is recorded in `doc/release.rst`
   and `runs/full6.rst`; it was signed off on the checks of its day.
 - CI runs the flow through global placement only, with the function
-  checks beside it. It was rehearsed on addf55d from a clean clone with an empty HOME
-  while run full7 loaded the machine: every group passed except the
-  mutant proofs' failing inputs, whose SBY run stopped at its 900 s limit
-  starved of processor time; run again alone on that clone they failed as
-  required in 7 min, and the steps after them passed. The later commits
-  change the own checks' parallel runs, documents, records and this
-  README.
+  checks beside it. Its last run on the project's CI, on a clean clone of
+  commit 5cd1fc0 with an empty HOME, passed in 24 min. The later commits
+  change documents, records and this README.
 
 Release 1.1 (counter saturation ECO), closed:
 
@@ -330,22 +359,29 @@ Open, and known limits:
 - The ECO stage's round on run full7 buffered the 14 pins that its own
   count put over a fanout of 8 (antenna diodes counted), routed with no
   marker and no antenna violation, and then stopped at its check for
-  unrouted nets, with "This wire has no net" warnings in its log. The
-  stage dropped the round, so run full7's final layout is the flow's own
-  (`runs/full7.rst`, section 3.2). The cause has not been traced; the
-  round's database is kept for `make eco-probe`.
+  unrouted nets, with "This wire has no net" warnings in its log, and was
+  dropped (`runs/full7.rst`, section 3.2). The cause has not been traced.
+  On run full8 the stage's rounds completed with the same warnings in
+  their logs (`runs/full8.rst`, section 3).
+- In the strict antenna check, three logic gates of run full8 stand over
+  the ratio of 200, at 200.2 to 201.2 (a lane 3 synchronizer, a lane 3
+  clock gate and a buffer); the check lets a gate up to 220 stand, and
+  no diode was added at them.
+- The worst slew at slow, 0.963 ns at `place58838/A` on the net
+  `column_data[8]` (a flip-flop driving loads 300 um away), is within 4%
+  of its limit of 1 ns; the ECO stage acts only on pins over the limit.
 - Release 1.1 (counter saturation) is not signed off and not released.
   Its ECO script ran only on copies of release1's database (trials v11a
-  to v11p, `runs/v11.rst`); it has not been run on run full7's layout,
+  to v11p, `runs/v11.rst`); it has not been run on run full8's layout,
   and `make v11-release` is not part of `make signoff`. Release 1.0 holds
-  no spare cells, and neither does run full7's layout, so the ECO places
+  no spare cells, and neither does run full8's layout, so the ECO places
   cells; a metal-only change needs spares in a later build (design
   review, H2).
 - The four-state bench on a final netlist (`make fourstate-netlist`)
   fails on release 1.0's netlist (`runs/v11_fourstate_netlist.txt`):
   `scan_out`, tied to 0 in the RTL, carries each chain's last register in
   the netlist, and chains 0, 8 and 9 end on registers without reset
-  (design review, H5). It has not been run on run full7's netlist. The own
+  (design review, H5). It has not been run on run full8's netlist. The own
   four-state check runs on the RTL.
 - The long lane run paces its traffic for the radio output, so a lane
   holds a word in about 41% of core cycles and the +200 ppm setting loads
@@ -365,6 +401,8 @@ Open, and known limits:
 - The Liberty model holds no derates and one clock-to-output value for
   both edges (integration notes, section 10).
 
-The layout figures above come from run full7, whose sign-off, own checks
-and views are those of commit 6816f1f. The later commits change
+The layout figures above come from run full8, whose ECO stage, sign-off,
+own checks and views are those of commit e78da2d; `runs/signoff.csv`
+comes from the second `--record` run on its build at commit 5cd1fc0,
+which adds `make antenna-strict-stripped` only. The later commits change
 documents, records and this README only.
