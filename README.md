@@ -405,4 +405,5 @@ The layout figures above come from run full8, whose ECO stage, sign-off,
 own checks and views are those of commit e78da2d; `runs/signoff.csv`
 comes from the second `--record` run on its build at commit 5cd1fc0,
 which adds `make antenna-strict-stripped` only. The later commits change
-documents, records and this README only.
+documents, records, this README and one comment of
+`flow/macro_diodes.tcl`.
